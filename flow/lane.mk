@@ -35,25 +35,26 @@ $(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.odb $(STAMPS)/lane-floorpla
 	$(LANE_FLOW) RUN_SCRIPT=flow/scripts/lane_floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan run
 	test -f $@
 
-$(eval $(call content_stamp,lane-place,flow/scripts/lane_place.tcl flow/scripts/scan_stitch.tcl constraints/hcp_lane.sdc constraints/hcp_derate.sdc constraints/hcp_boundary.sdc))
+$(eval $(call content_stamp,lane-place,flow/scripts/lane_place.tcl flow/scripts/lane_route_layers.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl constraints/hcp_lane.sdc constraints/hcp_derate.sdc constraints/hcp_boundary.sdc))
 $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/2_floorplan.odb $(STAMPS)/lane-place.sha
 	$(LANE_FLOW) RUN_SCRIPT=flow/scripts/lane_place.tcl RUN_LOG_NAME_STEM=3_place run
 	test -f $@
 
-$(eval $(call content_stamp,lane-cts,flow/scripts/lane_cts.tcl flow/scripts/sram_clocks.tcl flow/scripts/scan_restitch.tcl flow/lane/backend.mk))
+$(eval $(call content_stamp,lane-cts,flow/scripts/lane_cts.tcl flow/scripts/cts_repair.tcl flow/scripts/sram_clocks.tcl flow/scripts/scan_restitch.tcl flow/scripts/scan_common.tcl flow/lane/backend.mk))
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb $(STAMPS)/lane-cts.sha
 	$(LANE_FLOW) RUN_SCRIPT=flow/scripts/lane_cts.tcl RUN_LOG_NAME_STEM=4_cts run
 	test -f $@
 
 # global routing, then detailed routing and filler cells
-$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb
+$(eval $(call content_stamp,lane-grt,flow/scripts/lane_route_layers.tcl flow/lane/backend.mk))
+$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb $(STAMPS)/lane-grt.sha
 	$(LANE_FLOW) do-5_1_grt
 
 $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_1_grt.odb
 	$(LANE_FLOW) DETAILED_ROUTE_END_ITERATION=$(LANE_ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the router's passes are capped so that a run that does not converge still ends with a layout
-LANE_ROUTE_ITERATIONS = 10
+LANE_ROUTE_ITERATIONS = 24
 
 # views of the globally routed lane, so that the top can start before the lane's detailed route
 LANE_EARLY ?= build/lane-early

@@ -5,7 +5,7 @@ TOP_BUILD    ?= $(TOP_ROOT)/build/top
 TOP_CONFIG   := $(TOP_ROOT)/flow/top/config.mk
 TOP_SCRIPTS  := $(TOP_ROOT)/flow/scripts
 TOP_RTL_DIR  ?= $(TOP_ROOT)/rtl
-TOP_SDC      ?= $(TOP_ROOT)/constraints/hcp_top.sdc
+TOP_SDC      ?= $(TOP_ROOT)/constraints/hcp_top_flow.sdc
 TOP_SDC_PARTS = $(wildcard $(dir $(TOP_SDC))*.sdc)
 # The top is built against the lane's views from its global route, so that it can start while the
 # lane is detail-routed; its GDS takes the lane's final layout.
@@ -56,7 +56,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_2_pins.odb $(STAMPS)/top-pdn.sha
 	@cmp -s $(TOP_BUILD)/hcp_top_power.toml $(TOP_ROOT)/signoff/hcp_top_power.toml || \
 	  { echo "signoff/hcp_top_power.toml differs from the grid's bumps: copy $(TOP_BUILD)/hcp_top_power.toml"; exit 1; }
 
-$(eval $(call content_stamp,top-place,$(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl))
+$(eval $(call content_stamp,top-place,$(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/scan_common.tcl))
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(STAMPS)/top-place.sha
 	$(call top_stage,top_place,3_place)
 
@@ -67,7 +67,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 TOP_LANE_LATENCY = $(TOP_LANE_DIR)/hcp_lane_slow.latency $(TOP_LANE_DIR)/hcp_lane_fast.latency
-$(eval $(call content_stamp,top-cts,$(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/top_htree.tcl $(TOP_SCRIPTS)/sram_clocks.tcl $(TOP_SCRIPTS)/scan_restitch.tcl $(TOP_ROOT)/flow/top/backend.mk $(TOP_LANE_LATENCY)))
+$(eval $(call content_stamp,top-cts,$(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/cts_repair.tcl $(TOP_SCRIPTS)/top_htree.tcl $(TOP_SCRIPTS)/sram_clocks.tcl $(TOP_SCRIPTS)/scan_restitch.tcl $(TOP_SCRIPTS)/scan_common.tcl $(TOP_ROOT)/flow/top/backend.mk $(TOP_LANE_LATENCY)))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(STAMPS)/top-cts.sha
 	$(call top_stage,top_cts,4_cts)
 	test -f $@

@@ -1,226 +1,246 @@
-# written by flow/scripts/top_pdn.tcl: 30 VDD and 25 VSS bumps of 16 um on a 40 um pitch per rail
+# written by flow/scripts/top_pdn.tcl: 30 VDD and 30 VSS bumps of 16 um on a 40 um pitch per rail
 [power]
 sources.VDD = [
-  ["M9", 4.540, 5.495],
-  ["M9", 4.540, 13.495],
-  ["M9", 12.540, 5.495],
-  ["M9", 12.540, 13.495],
-  ["M9", 4.540, 45.495],
-  ["M9", 4.540, 53.495],
-  ["M9", 12.540, 45.495],
-  ["M9", 12.540, 53.495],
-  ["M9", 4.540, 85.495],
-  ["M9", 4.540, 93.495],
-  ["M9", 12.540, 85.495],
-  ["M9", 12.540, 93.495],
-  ["M9", 4.540, 125.495],
-  ["M9", 4.540, 133.495],
-  ["M9", 12.540, 125.495],
-  ["M9", 12.540, 133.495],
-  ["M9", 4.540, 165.495],
-  ["M9", 4.540, 173.495],
-  ["M9", 12.540, 165.495],
-  ["M9", 12.540, 173.495],
-  ["M9", 44.540, 5.495],
-  ["M9", 44.540, 13.495],
-  ["M9", 52.540, 5.495],
-  ["M9", 52.540, 13.495],
-  ["M9", 44.540, 45.495],
-  ["M9", 44.540, 53.495],
-  ["M9", 52.540, 45.495],
-  ["M9", 52.540, 53.495],
-  ["M9", 44.540, 85.495],
-  ["M9", 44.540, 93.495],
-  ["M9", 52.540, 85.495],
-  ["M9", 52.540, 93.495],
-  ["M9", 44.540, 125.495],
-  ["M9", 44.540, 133.495],
-  ["M9", 52.540, 125.495],
-  ["M9", 52.540, 133.495],
-  ["M9", 44.540, 165.495],
-  ["M9", 44.540, 173.495],
-  ["M9", 52.540, 165.495],
-  ["M9", 52.540, 173.495],
-  ["M9", 84.540, 5.495],
-  ["M9", 84.540, 13.495],
-  ["M9", 92.540, 5.495],
-  ["M9", 92.540, 13.495],
-  ["M9", 84.540, 45.495],
-  ["M9", 84.540, 53.495],
-  ["M9", 92.540, 45.495],
-  ["M9", 92.540, 53.495],
-  ["M9", 84.540, 85.495],
-  ["M9", 84.540, 93.495],
-  ["M9", 92.540, 85.495],
-  ["M9", 92.540, 93.495],
-  ["M9", 84.540, 125.495],
-  ["M9", 84.540, 133.495],
-  ["M9", 92.540, 125.495],
-  ["M9", 92.540, 133.495],
-  ["M9", 84.540, 165.495],
-  ["M9", 84.540, 173.495],
-  ["M9", 92.540, 165.495],
-  ["M9", 92.540, 173.495],
-  ["M9", 124.540, 5.495],
-  ["M9", 124.540, 13.495],
-  ["M9", 132.540, 5.495],
-  ["M9", 132.540, 13.495],
-  ["M9", 124.540, 45.495],
-  ["M9", 124.540, 53.495],
-  ["M9", 132.540, 45.495],
-  ["M9", 132.540, 53.495],
-  ["M9", 124.540, 85.495],
-  ["M9", 124.540, 93.495],
-  ["M9", 132.540, 85.495],
-  ["M9", 132.540, 93.495],
-  ["M9", 124.540, 125.495],
-  ["M9", 124.540, 133.495],
-  ["M9", 132.540, 125.495],
-  ["M9", 132.540, 133.495],
-  ["M9", 124.540, 165.495],
-  ["M9", 124.540, 173.495],
-  ["M9", 132.540, 165.495],
-  ["M9", 132.540, 173.495],
-  ["M9", 164.540, 5.495],
-  ["M9", 164.540, 13.495],
-  ["M9", 172.540, 5.495],
-  ["M9", 172.540, 13.495],
-  ["M9", 164.540, 45.495],
-  ["M9", 164.540, 53.495],
-  ["M9", 172.540, 45.495],
-  ["M9", 172.540, 53.495],
-  ["M9", 164.540, 85.495],
-  ["M9", 164.540, 93.495],
-  ["M9", 172.540, 85.495],
-  ["M9", 172.540, 93.495],
-  ["M9", 164.540, 125.495],
-  ["M9", 164.540, 133.495],
-  ["M9", 172.540, 125.495],
-  ["M9", 172.540, 133.495],
-  ["M9", 164.540, 165.495],
-  ["M9", 164.540, 173.495],
-  ["M9", 172.540, 165.495],
-  ["M9", 172.540, 173.495],
-  ["M9", 204.540, 5.495],
-  ["M9", 204.540, 13.495],
-  ["M9", 212.540, 5.495],
-  ["M9", 212.540, 13.495],
-  ["M9", 204.540, 45.495],
-  ["M9", 204.540, 53.495],
-  ["M9", 212.540, 45.495],
-  ["M9", 212.540, 53.495],
-  ["M9", 204.540, 85.495],
-  ["M9", 204.540, 93.495],
-  ["M9", 212.540, 85.495],
-  ["M9", 212.540, 93.495],
-  ["M9", 204.540, 125.495],
-  ["M9", 204.540, 133.495],
-  ["M9", 212.540, 125.495],
-  ["M9", 212.540, 133.495],
-  ["M9", 204.540, 165.495],
-  ["M9", 204.540, 173.495],
-  ["M9", 212.540, 165.495],
-  ["M9", 212.540, 173.495],
+  ["M9", 4.540, 25.485],
+  ["M9", 4.540, 33.485],
+  ["M9", 12.540, 25.485],
+  ["M9", 12.540, 33.485],
+  ["M9", 4.540, 65.485],
+  ["M9", 4.540, 73.485],
+  ["M9", 12.540, 65.485],
+  ["M9", 12.540, 73.485],
+  ["M9", 4.540, 105.485],
+  ["M9", 4.540, 113.485],
+  ["M9", 12.540, 105.485],
+  ["M9", 12.540, 113.485],
+  ["M9", 4.540, 145.485],
+  ["M9", 4.540, 153.485],
+  ["M9", 12.540, 145.485],
+  ["M9", 12.540, 153.485],
+  ["M9", 4.540, 185.485],
+  ["M9", 4.540, 193.485],
+  ["M9", 12.540, 185.485],
+  ["M9", 12.540, 193.485],
+  ["M9", 44.540, 25.485],
+  ["M9", 44.540, 33.485],
+  ["M9", 52.540, 25.485],
+  ["M9", 52.540, 33.485],
+  ["M9", 44.540, 65.485],
+  ["M9", 44.540, 73.485],
+  ["M9", 52.540, 65.485],
+  ["M9", 52.540, 73.485],
+  ["M9", 44.540, 105.485],
+  ["M9", 44.540, 113.485],
+  ["M9", 52.540, 105.485],
+  ["M9", 52.540, 113.485],
+  ["M9", 44.540, 145.485],
+  ["M9", 44.540, 153.485],
+  ["M9", 52.540, 145.485],
+  ["M9", 52.540, 153.485],
+  ["M9", 44.540, 185.485],
+  ["M9", 44.540, 193.485],
+  ["M9", 52.540, 185.485],
+  ["M9", 52.540, 193.485],
+  ["M9", 84.540, 25.485],
+  ["M9", 84.540, 33.485],
+  ["M9", 92.540, 25.485],
+  ["M9", 92.540, 33.485],
+  ["M9", 84.540, 65.485],
+  ["M9", 84.540, 73.485],
+  ["M9", 92.540, 65.485],
+  ["M9", 92.540, 73.485],
+  ["M9", 84.540, 105.485],
+  ["M9", 84.540, 113.485],
+  ["M9", 92.540, 105.485],
+  ["M9", 92.540, 113.485],
+  ["M9", 84.540, 145.485],
+  ["M9", 84.540, 153.485],
+  ["M9", 92.540, 145.485],
+  ["M9", 92.540, 153.485],
+  ["M9", 84.540, 185.485],
+  ["M9", 84.540, 193.485],
+  ["M9", 92.540, 185.485],
+  ["M9", 92.540, 193.485],
+  ["M9", 124.540, 25.485],
+  ["M9", 124.540, 33.485],
+  ["M9", 132.540, 25.485],
+  ["M9", 132.540, 33.485],
+  ["M9", 124.540, 65.485],
+  ["M9", 124.540, 73.485],
+  ["M9", 132.540, 65.485],
+  ["M9", 132.540, 73.485],
+  ["M9", 124.540, 105.485],
+  ["M9", 124.540, 113.485],
+  ["M9", 132.540, 105.485],
+  ["M9", 132.540, 113.485],
+  ["M9", 124.540, 145.485],
+  ["M9", 124.540, 153.485],
+  ["M9", 132.540, 145.485],
+  ["M9", 132.540, 153.485],
+  ["M9", 124.540, 185.485],
+  ["M9", 124.540, 193.485],
+  ["M9", 132.540, 185.485],
+  ["M9", 132.540, 193.485],
+  ["M9", 164.540, 25.485],
+  ["M9", 164.540, 33.485],
+  ["M9", 172.540, 25.485],
+  ["M9", 172.540, 33.485],
+  ["M9", 164.540, 65.485],
+  ["M9", 164.540, 73.485],
+  ["M9", 172.540, 65.485],
+  ["M9", 172.540, 73.485],
+  ["M9", 164.540, 105.485],
+  ["M9", 164.540, 113.485],
+  ["M9", 172.540, 105.485],
+  ["M9", 172.540, 113.485],
+  ["M9", 164.540, 145.485],
+  ["M9", 164.540, 153.485],
+  ["M9", 172.540, 145.485],
+  ["M9", 172.540, 153.485],
+  ["M9", 164.540, 185.485],
+  ["M9", 164.540, 193.485],
+  ["M9", 172.540, 185.485],
+  ["M9", 172.540, 193.485],
+  ["M9", 204.540, 25.485],
+  ["M9", 204.540, 33.485],
+  ["M9", 212.540, 25.485],
+  ["M9", 212.540, 33.485],
+  ["M9", 204.540, 65.485],
+  ["M9", 204.540, 73.485],
+  ["M9", 212.540, 65.485],
+  ["M9", 212.540, 73.485],
+  ["M9", 204.540, 105.485],
+  ["M9", 204.540, 113.485],
+  ["M9", 212.540, 105.485],
+  ["M9", 212.540, 113.485],
+  ["M9", 204.540, 145.485],
+  ["M9", 204.540, 153.485],
+  ["M9", 212.540, 145.485],
+  ["M9", 212.540, 153.485],
+  ["M9", 204.540, 185.485],
+  ["M9", 204.540, 193.485],
+  ["M9", 212.540, 185.485],
+  ["M9", 212.540, 193.485],
 ]
 sources.VSS = [
-  ["M9", 24.540, 25.495],
-  ["M9", 24.540, 33.495],
-  ["M9", 32.540, 25.495],
-  ["M9", 32.540, 33.495],
-  ["M9", 24.540, 65.495],
-  ["M9", 24.540, 73.495],
-  ["M9", 32.540, 65.495],
-  ["M9", 32.540, 73.495],
-  ["M9", 24.540, 105.495],
-  ["M9", 24.540, 113.495],
-  ["M9", 32.540, 105.495],
-  ["M9", 32.540, 113.495],
-  ["M9", 24.540, 145.495],
-  ["M9", 24.540, 153.495],
-  ["M9", 32.540, 145.495],
-  ["M9", 32.540, 153.495],
-  ["M9", 24.540, 185.495],
-  ["M9", 24.540, 193.495],
-  ["M9", 32.540, 185.495],
-  ["M9", 32.540, 193.495],
-  ["M9", 64.540, 25.495],
-  ["M9", 64.540, 33.495],
-  ["M9", 72.540, 25.495],
-  ["M9", 72.540, 33.495],
-  ["M9", 64.540, 65.495],
-  ["M9", 64.540, 73.495],
-  ["M9", 72.540, 65.495],
-  ["M9", 72.540, 73.495],
-  ["M9", 64.540, 105.495],
-  ["M9", 64.540, 113.495],
-  ["M9", 72.540, 105.495],
-  ["M9", 72.540, 113.495],
-  ["M9", 64.540, 145.495],
-  ["M9", 64.540, 153.495],
-  ["M9", 72.540, 145.495],
-  ["M9", 72.540, 153.495],
-  ["M9", 64.540, 185.495],
-  ["M9", 64.540, 193.495],
-  ["M9", 72.540, 185.495],
-  ["M9", 72.540, 193.495],
-  ["M9", 104.540, 25.495],
-  ["M9", 104.540, 33.495],
-  ["M9", 112.540, 25.495],
-  ["M9", 112.540, 33.495],
-  ["M9", 104.540, 65.495],
-  ["M9", 104.540, 73.495],
-  ["M9", 112.540, 65.495],
-  ["M9", 112.540, 73.495],
-  ["M9", 104.540, 105.495],
-  ["M9", 104.540, 113.495],
-  ["M9", 112.540, 105.495],
-  ["M9", 112.540, 113.495],
-  ["M9", 104.540, 145.495],
-  ["M9", 104.540, 153.495],
-  ["M9", 112.540, 145.495],
-  ["M9", 112.540, 153.495],
-  ["M9", 104.540, 185.495],
-  ["M9", 104.540, 193.495],
-  ["M9", 112.540, 185.495],
-  ["M9", 112.540, 193.495],
-  ["M9", 144.540, 25.495],
-  ["M9", 144.540, 33.495],
-  ["M9", 152.540, 25.495],
-  ["M9", 152.540, 33.495],
-  ["M9", 144.540, 65.495],
-  ["M9", 144.540, 73.495],
-  ["M9", 152.540, 65.495],
-  ["M9", 152.540, 73.495],
-  ["M9", 144.540, 105.495],
-  ["M9", 144.540, 113.495],
-  ["M9", 152.540, 105.495],
-  ["M9", 152.540, 113.495],
-  ["M9", 144.540, 145.495],
-  ["M9", 144.540, 153.495],
-  ["M9", 152.540, 145.495],
-  ["M9", 152.540, 153.495],
-  ["M9", 144.540, 185.495],
-  ["M9", 144.540, 193.495],
-  ["M9", 152.540, 185.495],
-  ["M9", 152.540, 193.495],
-  ["M9", 184.540, 25.495],
-  ["M9", 184.540, 33.495],
-  ["M9", 192.540, 25.495],
-  ["M9", 192.540, 33.495],
-  ["M9", 184.540, 65.495],
-  ["M9", 184.540, 73.495],
-  ["M9", 192.540, 65.495],
-  ["M9", 192.540, 73.495],
-  ["M9", 184.540, 105.495],
-  ["M9", 184.540, 113.495],
-  ["M9", 192.540, 105.495],
-  ["M9", 192.540, 113.495],
-  ["M9", 184.540, 145.495],
-  ["M9", 184.540, 153.495],
-  ["M9", 192.540, 145.495],
-  ["M9", 192.540, 153.495],
-  ["M9", 184.540, 185.495],
-  ["M9", 184.540, 193.495],
-  ["M9", 192.540, 185.495],
-  ["M9", 192.540, 193.495],
+  ["M9", 24.540, 4.836],
+  ["M9", 24.540, 13.485],
+  ["M9", 32.540, 4.836],
+  ["M9", 32.540, 13.485],
+  ["M9", 24.540, 45.485],
+  ["M9", 24.540, 53.485],
+  ["M9", 32.540, 45.485],
+  ["M9", 32.540, 53.485],
+  ["M9", 24.540, 85.485],
+  ["M9", 24.540, 93.485],
+  ["M9", 32.540, 85.485],
+  ["M9", 32.540, 93.485],
+  ["M9", 24.540, 125.485],
+  ["M9", 24.540, 133.485],
+  ["M9", 32.540, 125.485],
+  ["M9", 32.540, 133.485],
+  ["M9", 24.540, 165.485],
+  ["M9", 24.540, 173.485],
+  ["M9", 32.540, 165.485],
+  ["M9", 32.540, 173.485],
+  ["M9", 24.540, 205.485],
+  ["M9", 24.540, 213.485],
+  ["M9", 32.540, 205.485],
+  ["M9", 32.540, 213.485],
+  ["M9", 64.540, 4.836],
+  ["M9", 64.540, 13.485],
+  ["M9", 72.540, 4.836],
+  ["M9", 72.540, 13.485],
+  ["M9", 64.540, 45.485],
+  ["M9", 64.540, 53.485],
+  ["M9", 72.540, 45.485],
+  ["M9", 72.540, 53.485],
+  ["M9", 64.540, 85.485],
+  ["M9", 64.540, 93.485],
+  ["M9", 72.540, 85.485],
+  ["M9", 72.540, 93.485],
+  ["M9", 64.540, 125.485],
+  ["M9", 64.540, 133.485],
+  ["M9", 72.540, 125.485],
+  ["M9", 72.540, 133.485],
+  ["M9", 64.540, 165.485],
+  ["M9", 64.540, 173.485],
+  ["M9", 72.540, 165.485],
+  ["M9", 72.540, 173.485],
+  ["M9", 64.540, 205.485],
+  ["M9", 64.540, 213.485],
+  ["M9", 72.540, 205.485],
+  ["M9", 72.540, 213.485],
+  ["M9", 104.540, 4.836],
+  ["M9", 104.540, 13.485],
+  ["M9", 112.540, 4.836],
+  ["M9", 112.540, 13.485],
+  ["M9", 104.540, 45.485],
+  ["M9", 104.540, 53.485],
+  ["M9", 112.540, 45.485],
+  ["M9", 112.540, 53.485],
+  ["M9", 104.540, 85.485],
+  ["M9", 104.540, 93.485],
+  ["M9", 112.540, 85.485],
+  ["M9", 112.540, 93.485],
+  ["M9", 104.540, 125.485],
+  ["M9", 104.540, 133.485],
+  ["M9", 112.540, 125.485],
+  ["M9", 112.540, 133.485],
+  ["M9", 104.540, 165.485],
+  ["M9", 104.540, 173.485],
+  ["M9", 112.540, 165.485],
+  ["M9", 112.540, 173.485],
+  ["M9", 104.540, 205.485],
+  ["M9", 104.540, 213.485],
+  ["M9", 112.540, 205.485],
+  ["M9", 112.540, 213.485],
+  ["M9", 144.540, 4.836],
+  ["M9", 144.540, 13.485],
+  ["M9", 152.540, 4.836],
+  ["M9", 152.540, 13.485],
+  ["M9", 144.540, 45.485],
+  ["M9", 144.540, 53.485],
+  ["M9", 152.540, 45.485],
+  ["M9", 152.540, 53.485],
+  ["M9", 144.540, 85.485],
+  ["M9", 144.540, 93.485],
+  ["M9", 152.540, 85.485],
+  ["M9", 152.540, 93.485],
+  ["M9", 144.540, 125.485],
+  ["M9", 144.540, 133.485],
+  ["M9", 152.540, 125.485],
+  ["M9", 152.540, 133.485],
+  ["M9", 144.540, 165.485],
+  ["M9", 144.540, 173.485],
+  ["M9", 152.540, 165.485],
+  ["M9", 152.540, 173.485],
+  ["M9", 144.540, 205.485],
+  ["M9", 144.540, 213.485],
+  ["M9", 152.540, 205.485],
+  ["M9", 152.540, 213.485],
+  ["M9", 184.540, 4.836],
+  ["M9", 184.540, 13.485],
+  ["M9", 192.540, 4.836],
+  ["M9", 192.540, 13.485],
+  ["M9", 184.540, 45.485],
+  ["M9", 184.540, 53.485],
+  ["M9", 192.540, 45.485],
+  ["M9", 192.540, 53.485],
+  ["M9", 184.540, 85.485],
+  ["M9", 184.540, 93.485],
+  ["M9", 192.540, 85.485],
+  ["M9", 192.540, 93.485],
+  ["M9", 184.540, 125.485],
+  ["M9", 184.540, 133.485],
+  ["M9", 192.540, 125.485],
+  ["M9", 192.540, 133.485],
+  ["M9", 184.540, 165.485],
+  ["M9", 184.540, 173.485],
+  ["M9", 192.540, 165.485],
+  ["M9", 192.540, 173.485],
+  ["M9", 184.540, 205.485],
+  ["M9", 184.540, 213.485],
+  ["M9", 192.540, 205.485],
+  ["M9", 192.540, 213.485],
 ]

@@ -54,7 +54,7 @@ export SCAN_CHAINS = clk:0-15
 export SCAN_CHAIN_LIMIT = 400
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 
 # settings of the stages after placement, apart so that changing them reruns no synthesis
 include flow/lane/backend.mk

@@ -41,39 +41,49 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# context SRAMs: one row against the north edge of the core, pins west; each faces the channel
-# of logic west of it, and the channels open south into the rest of the lane
+# context SRAMs: one row against the north edge of the core, pins west, grouped at one end of the
+# core. They block both horizontal layers (M2 and M4) over two thirds of the core's height, so every
+# east-west net has to pass below them; grouped, they leave the rest of the core open full height.
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 set core [$block getCoreArea]
 set macro_width [[[lindex $macros 0] getMaster] getWidth]
 set macro_height [[[lindex $macros 0] getMaster] getHeight]
 
-# The SRAM pins sit every 0.144 um on M4 along the west edge, and each leaves westwards on M4. The
+# The SRAM pins sit every 0.144 um on M4 along one long edge, and each leaves that edge on M4. The
 # M5 supply straps (pitch 5.4 um, pair from 0.3 to 0.612 um into the core) carry M2 to M5 via stacks
-# in every row, which those M4 wires can't pass. So each SRAM's west edge stands 3 um east of a strap
-# pair, on the strap pitch, and the SRAMs step by four pitches.
+# in every row, which those M4 wires can't pass. So each SRAM's pin edge stands 3 um or more from a
+# strap pair, counted in strap pitches from the core's west edge.
 set strap_pitch [expr {round(5.4 * $microns)}]
-set clear [expr {round(3.618 * $microns)}]
-set step [expr {4 * $strap_pitch}]
-set group_width [expr {([llength $macros] - 1) * $step + $macro_width}]
-set pitches [expr {round(double([$core dx] - $group_width) / 2 / $strap_pitch)}]
-set x [expr {[$core xMin] + $pitches * $strap_pitch + $clear}]
-set channel [expr {$step - $macro_width}]
+set pair_offset [expr {round(0.3 * $microns)}]
+set pair_width [expr {round(0.312 * $microns)}]
+set clear [expr {round(3.0 * $microns)}]
+set halo_x [expr {round($::env(MACRO_HALO_X) * $microns)}]
+set halo_y [expr {round($::env(MACRO_HALO_Y) * $microns)}]
+proc pair_x {k} {
+  global core strap_pitch pair_offset
+  return [expr {[$core xMin] + $pair_offset + $k * $strap_pitch}]
+}
+
+# Three in a row at the west end, where the pin row has not begun: each pin edge 3 um east of a pair,
+# three pitches apart, which leaves a channel of 7.84 um west of each SRAM. The lane's natural cut
+# is smallest near its ends, so the SRAMs stand where the fewest nets have to pass below them.
+set placements {}
+foreach k {1 4 7} {
+  lappend placements [list [expr {[pair_x $k] + $pair_width + $clear}] R0]
+}
 
 # The pins sit 0.06 um above the macro's origin and every 0.144 um, so an origin on a multiple of the
 # M4 pitch puts every pin on an M4 track; off the tracks the router can't reach some of them. The row
 # then stands up to one pitch below the core's north edge.
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set y [expr {(([$core yMax] - $macro_height) / $m4_pitch) * $m4_pitch}]
-set halo_x [expr {round($::env(MACRO_HALO_X) * $microns)}]
-set halo_y [expr {round($::env(MACRO_HALO_Y) * $microns)}]
-foreach inst $macros {
-  $inst setOrient R0
+foreach inst $macros placement $placements {
+  lassign $placement x orient
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
-  puts [format "lane_floorplan: %s at (%.3f, %.3f) R0" [$inst getName] [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
-  set x [expr {$x + $macro_width + $channel}]
+  puts [format "lane_floorplan: %s at (%.3f, %.3f) %s" [$inst getName] [expr {double($x) / $microns}] [expr {double($y) / $microns}] $orient]
 }
 
 # pins: middle of the south edge on M5, clk at the centre, bits ascending within each group

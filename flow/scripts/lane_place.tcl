@@ -6,7 +6,7 @@ foreach corner $::env(CORNERS) {
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] lane_route_layers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # synthesis buffers go, and every port gets a buffer of its own

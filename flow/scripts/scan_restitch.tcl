@@ -19,30 +19,9 @@ dict for {clock pins} [::clock_arrival::latencies] {
   }
 }
 
-# the clock port that a clock pin's net comes from, through buffers and clock gates
-proc scan_clock_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} { set input [$driver findITerm A] }
-    set net [$input getNet]
-  }
-  return ""
-}
+# the clock port of each flop, and the chains of each clock domain
+source [file join [file dirname [info script]] scan_common.tcl]
 
-# flops of each chain's clock domain, grouped by the leaf net on their clock pin
-set domains {}
-foreach entry $::env(SCAN_CHAINS) {
-  regexp {^(\S+):([0-9]+)-([0-9]+)$} $entry -> clock first last
-  dict set domains $clock [list $first $last]
-}
 set old_chains {}
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt]
 gets $report
@@ -74,7 +53,7 @@ dict for {leaf members} $leaves {
   set total 0.0
   foreach member $members { set total [expr {$total + [lindex $member 3]}] }
   set mean [expr {$total / [llength $members]}]
-  set clock [scan_clock_port [[[lindex [lindex $members 0] 2] findITerm CLK] getNet]]
+  set clock [clock_port [[[lindex [lindex $members 0] 2] findITerm CLK] getNet]]
   dict lappend order $clock [list $mean $leaf]
 }
 

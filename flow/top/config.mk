@@ -4,7 +4,7 @@ export PLATFORM        = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # sources
 # The lane is read from its RTL and kept as a black box, so synthesis needs
@@ -12,7 +12,7 @@ export NUM_CORES = 4
 export TOP_RTL_DIR   ?= $(PROJECT_ROOT)/rtl
 export VERILOG_FILES  = $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 export SYNTH_BLACKBOXES = hcp_lane
-export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/hcp_top.sdc
+export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/hcp_top_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # macro views
@@ -48,7 +48,7 @@ export GDS_ALLOW_EMPTY    = fakeregfile.*
 
 # floorplan
 export TOP_EDGE_MARGIN    = 2.16
-export TOP_BAND_HEIGHT    = 80
+export TOP_BAND_HEIGHT    = 100
 export TOP_CHANNEL_WIDTH  = 12
 export TOP_IO_ROW_HEIGHT  = 8.64
 export TOP_SRAM_GAP       = 10
@@ -69,7 +69,7 @@ export TOP_BUMP_SIZE      = 16
 export TOP_MESH_WIDTH     = 2.0
 
 # placement
-export PLACE_DENSITY      = 0.60
+export PLACE_DENSITY      = 0.50
 
 # settings of the stages after placement, apart so that changing them reruns no synthesis
 include $(PROJECT_ROOT)/flow/top/backend.mk
