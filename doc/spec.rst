@@ -529,17 +529,24 @@ Floorplan
 The lane's placed cells take about 1,700 um2 and its three SRAMs 843 um2, so at 52% it is a 1:2 rectangle
 of 100.44 um by 51.30 um, long side east to west (run ``trial-lane-place``). The four copies form a 2x2
 array with channels of 12 um or less (11.88 um), all R0:
-lane 0 south-west, lane 1 south-east, lane 2 north-west, lane 3 north-east. The top logic is a band of 80 um along
-the south edge under the array, which holds about 54,000 cells at 53%: I/O registers along the pins, the frame-buffer SRAMs as one row in the
-east half, and the lane interface, merge and packer between that row and the lanes. Each lane's pins sit
+lane 0 south-west, lane 1 south-east, lane 2 north-west, lane 3 north-east. The top logic is a band of 100 um along
+the south edge under the array, which holds about 54,000 cells: I/O registers along the pins, the frame-buffer SRAMs as one row in the
+east half, and the lane interface, merge and packer between that row and the lanes. The band is taller
+than the plan's 58 um because the SRAM row blocks M2 and M4 over a third of it, and an 80 um band did not
+route globally (runs: top global route and band). Each lane's pins sit
 in the middle of its south edge on M5, with the clock pin at the centre. Inside the lane the three context
-SRAMs stand in one row against the north edge of the core, pins west, 21.6 um apart. The SRAM pins sit
+SRAMs stand in one row against the north edge of the core at its west end, pins west, 16.2 um apart.
+An SRAM blocks both of the lane's horizontal layers (M2 and M4) over two thirds of the core's height, so
+each SRAM column makes every east-west net pass below it; at the west end, where the pin row has not
+begun, the fewest nets cross, and the rest of the core is open full height (runs: lane routing, where the
+context SRAMs stand). The SRAM pins sit
 every 0.144 um on M4 and leave westwards on M4, which can't pass the via stacks under an M5 supply strap,
 so each SRAM's west edge stands 3 um east of a strap pair. Lanes 2 and 3 are reached over
-lanes 0 and 1 on M6 and M7, which the lanes do not use. The die is then 217.08 um by 198.99 um. The
+lanes 0 and 1 on M6 and M7, which the lanes do not use. The die is then 217.08 um by 218.99 um. The
 outlines were fixed at RTL freeze from the frozen netlist: the lane's core is 98.28 um by 49.14 um, which
-its scan cells and SRAMs (2,507.6 um2) fill to 51.9%, inside a die of 100.44 um by 51.30 um, and the
-top's core is 212.76 um by 194.67 um.
+its scan cells and SRAMs (2,507.6 um2) fill to 51.9%, inside a die of 100.44 um by 51.30 um. The top's
+band was raised from 80 to 100 um after the freeze, a layout change only, which makes the top's core
+212.76 um by 214.67 um.
 
 South-edge pin order
 --------------------
@@ -601,8 +608,10 @@ channel, when the lanes are early. The H-tree's nets alone keep the net type CLO
 router holds to M6 and M7; the band's tree is routed as ordinary nets.
 
 Each level's own tree is built with its SRAM clock pins off the net, because the tree builder would
-otherwise put the SRAMs on a macro tree of their own. Each SRAM then joins the nearest leaf net of the
-free-running clock that drives registers and no buffer or clock gate, one leaf per SRAM.
+otherwise put the SRAMs on a macro tree of their own. Each SRAM then gets a buffer of its own beside
+its clock pins, a copy of the buffer above the nearest leaf of its own clock that is free-running and
+drives registers and no buffer or clock gate. The flow stops if an SRAM's clock pins were on a gated net
+or on two clocks.
 
 Power
 =====
