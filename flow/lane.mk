@@ -76,6 +76,23 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/5_route.odb
 	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(LANE_FLOW) do-gds
 
+# ECO with parasitics extracted from the routed lane, in a folder of its own. It is not part of the
+# sign-off chain: its first run traded the setup misses for hold misses, new slew misses and two
+# router markers (runs/lane_eco.rst)
+LANE_ECO ?= build/lane-eco
+.PHONY: lane-eco
+lane-eco: $(LANE_BUILD)/6_final.gds
+	rm -rf $(LANE_ECO)
+	mkdir -p $(LANE_ECO)/logs $(LANE_ECO)/reports $(LANE_ECO)/objects
+	cp $(LANE_BUILD)/6_1_fill.odb $(LANE_BUILD)/6_1_fill.sdc $(LANE_BUILD)/5_route.sdc $(LANE_ECO)/
+	cp -r $(LANE_BUILD)/objects/. $(LANE_ECO)/objects/
+	$(MAKE) --no-print-directory LANE_BUILD=$(LANE_ECO) lane-eco-run
+
+.PHONY: lane-eco-run
+lane-eco-run:
+	$(LANE_FLOW) DETAILED_ROUTE_END_ITERATION=$(LANE_ROUTE_ITERATIONS) RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(LANE_FLOW) do-6_final.sdc do-6_report
+
 CHECK_FLOORPLAN = openroad -python -no_splash -exit flow/scripts/check_floorplan.py
 
 lane-check-floorplan: $(LANE_BUILD)/3_place.odb

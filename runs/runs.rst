@@ -120,6 +120,35 @@ use the lane's views from its global route.
      - not finished
      - not run
      - 54,429 cells placed; 1,651 hold buffers; H-tree with three trunk delay buffers
+   * - ``trial-lane-sram-row`` (eight floorplans)
+     - scripts between 134e5f3 and 359659b
+     - global route of each floorplan from the frozen netlist
+     - -17.6 to -1.3 ps after the tree
+     - -212 to -1 ps after the tree
+     - +5.7 to +6.4 ps after the tree
+     - 755 to 7,351 (global, 0.4 to 0.5 kept back on M2)
+     - not run
+     - SRAM row spread, at either end, in pairs; placement density 0.50 to 0.62 (runs: lane routing, where
+       the context SRAMs stand)
+   * - ``lane-route-6``
+     - 0c6af04
+     - GDS, views and full sign-off
+     - -43.0 ps at sign-off (SS)
+     - -1,855 ps at sign-off
+     - +0.96 ps at sign-off
+     - 0 (global)
+     - 0 after eight passes (5,056 after the first)
+     - SRAM row at the west end; 30,016 instances with fill; 1,831 um2 of cells; 58 data pins and 48
+       clock pins over their slew limits
+   * - ``trial-top-route-4``
+     - scripts between 134e5f3 and 359659b, lane views of ``lane-route-5``
+     - global route on the 80 um band, stopped
+     - -195.1 ps after the tree (an SRAM on ``cfg_clk``)
+     - none
+     - +6.0 ps after the tree
+     - 2,954, 1,362, 791, 852 after 5, 10, 15, 20 passes
+     - not run
+     - band tree's rule taken off 57 nets; no GRT-0273
 
 Records of the runs that decided something:
 
