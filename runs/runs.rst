@@ -159,10 +159,14 @@ Records of the runs that decided something:
 - Lane routing at the SRAM pins.
 - Clock trees and the H-tree.
 - Hold repair and the order of the scan chains.
+- Lane routing: where the context SRAMs stand.
+- Top global route and band.
+- Lane ECO with extracted parasitics.
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
 admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``trial-top-place``), the
 path that the wait charge lengthened.
 
-Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs.
+Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
+``lane_routed.png`` from ``lane-route-6`` (drawn by ``scripts/layout_picture.tcl``).
