@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/hcp_top.sdc"
+      "constraints/hcp_top_flow.sdc"
     ]
   },
   "goal": {

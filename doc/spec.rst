@@ -542,11 +542,11 @@ begun, the fewest nets cross, and the rest of the core is open full height (runs
 context SRAMs stand). The SRAM pins sit
 every 0.144 um on M4 and leave westwards on M4, which can't pass the via stacks under an M5 supply strap,
 so each SRAM's west edge stands 3 um east of a strap pair. Lanes 2 and 3 are reached over
-lanes 0 and 1 on M6 and M7, which the lanes do not use. The die is then 217.08 um by 218.99 um. The
+lanes 0 and 1 on M6 and M7, which the lanes do not use. The die is then 217.08 um by 218.97 um. The
 outlines were fixed at RTL freeze from the frozen netlist: the lane's core is 98.28 um by 49.14 um, which
 its scan cells and SRAMs (2,507.6 um2) fill to 51.9%, inside a die of 100.44 um by 51.30 um. The top's
 band was raised from 80 to 100 um after the freeze, a layout change only, which makes the top's core
-212.76 um by 214.67 um.
+212.76 um by 214.65 um.
 
 South-edge pin order
 --------------------

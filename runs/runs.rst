@@ -149,6 +149,24 @@ use the lane's views from its global route.
      - 2,954, 1,362, 791, 852 after 5, 10, 15, 20 passes
      - not run
      - band tree's rule taken off 57 nets; no GRT-0273
+   * - ``trial-top-route-5``
+     - scripts of 359659b, lane views of ``lane-route-5``
+     - detailed route, stopped by the kernel's out-of-memory killer at 29 GB while a second top routed
+     - -132.8 ps after the tree (``u_lane3/desc_ready`` to ``u_ingress3/ready_q``)
+     - -11,496 ps after the tree
+     - +4.9 ps after the tree
+     - 0 (global) on the 100 um band
+     - 24,948 after the first pass, 27 when stopped
+     - every SRAM on a ``clk`` leaf; 994 scan inputs over the slew limit after the tree
+   * - ``top-route-6``
+     - 676e15c
+     - GDS and full sign-off
+     - -128.9 ps at sign-off (SS), 893 endpoints
+     - -16,460 ps at sign-off
+     - -5.9 ps at sign-off (FF), 3 endpoints
+     - 0 (global)
+     - 3 after the last pass (one short at sign-off)
+     - die 217.08 x 218.97 um; 1,329 hold buffers at the tree; H-tree with three trunk delay buffers
 
 Records of the runs that decided something:
 

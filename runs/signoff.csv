@@ -14,3 +14,19 @@ hcp_lane,setup_slack_ns,-0.043039
 hcp_lane,synth_cells,10762
 hcp_lane,timed_endpoints,10742
 hcp_lane,wire_length_um,100985
+hcp_top,bench_descriptors_per_cycle,4
+hcp_top,bench_record_bytes_mean,15.258
+hcp_top,bench_record_latency_cycles,16
+hcp_top,cell_area_um2,8231.11
+hcp_top,core_area_um2,45668.9
+hcp_top,die_area_um2,47534
+hcp_top,excepted_endpoints,192
+hcp_top,exceptions,7
+hcp_top,hold_slack_ns,-0.005897
+hcp_top,max_delays_ns,1
+hcp_top,period_ns,1
+hcp_top,power_mw,233.682
+hcp_top,setup_slack_ns,-0.12885
+hcp_top,synth_cells,51095
+hcp_top,timed_endpoints,39138
+hcp_top,wire_length_um,778122

@@ -130,6 +130,8 @@ if {[dict get $option -no_parasitics]} {
       if {[llength $pin] != 1} { error "parasitic annotation lists '$name', which is no pin of the design" }
       set loads 0
       foreach net [get_nets -quiet -of_objects $pin] {
+        # an output pin on no net (an unused SRAM output in the final netlist) has no loads
+        if {$net eq "NULL"} continue
         set connected [$net connected_pin_iterator]
         while {[$connected has_next]} {
           set other [$connected next]

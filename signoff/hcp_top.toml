@@ -49,3 +49,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops at floorplan and the chains are stitched after placement"
+
+# read data bits that no register sets: the interface's register table gives ID = 0x48430001,
+# FLUSH_TIMEOUT [2:0], CONTEXT_CLEAR reads 0, FRAME_SEQUENCE [15:0], so bits 18 to 21, 23 to 26,
+# 28, 29 and 31 read 0 in every register
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[24]",
+         "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "bits that are zero in every register of the interface's register table"
