@@ -165,7 +165,9 @@ model of the ingress and arbitration rules.
        grows the real backlog while the queue stays near 0, and records take about 20 to 25 cycles.
      - None in this round. Record sizes reach the band no earlier than cycle 7, and a queue that counts
        every unknown size at 6 units holds the workload below four descriptors per cycle. The case is
-       stated as open in the specification (Admission limit).
+       stated as open in the specification (Admission limit). A later form that knew first-use
+       descriptors at acceptance and counted other records on arrival took the case from 25 to 20
+       cycles but lost throughput in the merge runs, and was not kept.
      - Bench run ``test=soak,burst`` fails on it and stays in as a listed miss.
    * - B3
      - minor

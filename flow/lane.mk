@@ -40,7 +40,7 @@ $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/2_floorplan.odb $(STAMPS)/lane-place.sh
 	$(LANE_FLOW) RUN_SCRIPT=flow/scripts/lane_place.tcl RUN_LOG_NAME_STEM=3_place run
 	test -f $@
 
-$(eval $(call content_stamp,lane-cts,flow/scripts/lane_cts.tcl flow/scripts/cts_repair.tcl flow/scripts/sram_clocks.tcl flow/scripts/scan_restitch.tcl flow/scripts/scan_common.tcl flow/lane/backend.mk))
+$(eval $(call content_stamp,lane-cts,flow/scripts/lane_cts.tcl flow/scripts/clock_leaves.tcl flow/scripts/cts_repair.tcl flow/scripts/sram_clocks.tcl flow/scripts/scan_restitch.tcl flow/scripts/scan_common.tcl flow/lane/backend.mk))
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb $(STAMPS)/lane-cts.sha
 	$(LANE_FLOW) RUN_SCRIPT=flow/scripts/lane_cts.tcl RUN_LOG_NAME_STEM=4_cts run
 	test -f $@

@@ -61,6 +61,7 @@ module hcp_framebuf (
   logic                          ahead_last;
   logic [FIFO_DEPTH-1:0][4:0]    side_entry;
   logic [4:0]                    side_read;
+  logic                          side_write;
   logic                          fifo_empty;
   logic                          hold;
   logic                          bypass;
@@ -256,8 +257,12 @@ module hcp_framebuf (
   );
 
   // side FIFO, units are kept less one so that 16 fits in four bits
+  // The free entry at the write address is written whenever the queue has a head, pushed or not, so
+  // that egr_tready reaches only the address counters and not the enables of all 128 entries.
+  assign side_write = queue_busy & stored_words != 8'(FIFO_DEPTH);
+
   always_ff @(posedge clk) begin
-    if (fifo_push) begin
+    if (side_write) begin
       side_entry[fifo_write_address] <= {head_last, 4'(head_units - 5'd1)};
     end
   end

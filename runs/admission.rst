@@ -51,3 +51,50 @@ random run: seeds 1, 2 and 3 pass, and seed 11 fails with one record of 9,253 at
 record waited four grants for its lane and one more cycle while the lane inserted a context clear, with
 the virtual queue at 0, and its units then crossed a word boundary, which costs the packer one more cycle
 to send the tail. This remains a known miss of the 16-cycle requirement.
+
+Full headers after ordinary traffic
+===================================
+
+The bench's ``test=burst`` part (specification, Admission limit, Open case) switches the workload to
+four full headers per cycle, by first use or by a clear of all. With the virtual queue of commit 5f845a9
+its records take 23 to 25 cycles. The queue stays at 0 for the eight cycles in which the refunds of the
+workload's records still arrive, because the floor at 0 has already taken up the excess that those
+refunds pay back.
+
+A third form of the queue was tried on the RTL alone. The steer kept one bit for each of the 512
+destinations, set at acceptance and cleared with the context clears, so that it knew at acceptance which
+descriptors would send a full header. It charged those at 6 units in the next cycle and every other
+record at its own size once it reached the merge input register, so that no term was ever taken back.
+The bench (run ``b2-mirror``, all 16 runs of ``signoff run --only bench``) then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - refunds from the merge input (5f845a9)
+     - first-use mirror, sizes counted on arrival
+   * - ``test=burst``, worst latency
+     - 23 to 25
+     - 19 to 20
+   * - ``test=merge``, 24-byte and 8-byte bursts per cycle
+     - 4.000
+     - 3.738
+   * - ``test=merge``, 16-byte records per cycle
+     - 3.94 or more
+     - 3.880
+   * - ``test=compress``, worst latency
+     - 16
+     - 17
+   * - workload per cycle
+     - 4.000
+     - 4.000
+
+Counting records of valid contexts only on arrival puts eight cycles between an acceptance and its
+effect on the queue. The queue then holds the ports late and releases them late, so the egress runs dry
+between bursts and throughput falls. Records of valid contexts that grow to 6 units (far addresses, as
+in ``test=compress``) are not seen for those eight cycles either. The burst still reached 19 cycles
+because the flush's age rule closed a frame for each group of four full headers once the records were
+old, and the unused units of those words reach the queue only when they leave. The change was not
+kept. Of the three forms tried, the committed backlog holds the workload to 3.4 per cycle, the refunded
+queue misses this case, and the mirror misses it by less while losing throughput elsewhere. Closing it
+needs the record size before stage 5 of the lane or a shorter pipeline, and it stays open.

@@ -7,7 +7,14 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/lane_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export SKIP_REPORT_METRICS = 1
 
+# The repair at global route met the slew limit on estimated wires, and 91 pins of the routed lane
+# were over it at the slow corner (lane-n2), mostly the record FIFO's write data, so it repairs to
+# 80% of the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # route ECO with extracted parasitics: rounds of repair and detailed routing, and the hold
 # margin that covers the difference between the repaired and the rerouted wires
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 1
 export ECO_HOLD_MARGIN = 12
+export ECO_SETUP_MARGIN = 10

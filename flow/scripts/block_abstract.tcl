@@ -27,6 +27,16 @@ set latency [open $out/${design}_$corner.latency w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
 
+# The abstract's obstruction covers only the shapes that exist when it is written, so the view of the
+# global route left the margin between core and outline open, and the lane's detailed router later
+# filled it. A top routed on that view shorted to the merged lane (runs/top_lvs.rst). Every routing
+# layer of the lane is therefore blocked over its whole outline.
 if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

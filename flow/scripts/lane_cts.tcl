@@ -24,6 +24,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels 
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 attach_sram_clocks $block $sram_pins
+source [file join [file dirname [info script]] clock_leaves.tcl]
+centre_clock_leaves $block
 
 detailed_placement
 

@@ -50,12 +50,12 @@ set macro_width [[[lindex $macros 0] getMaster] getWidth]
 set macro_height [[[lindex $macros 0] getMaster] getHeight]
 
 # The SRAM pins sit every 0.144 um on M4 along one long edge, and each leaves that edge on M4. The
-# M5 supply straps (pitch 5.4 um, pair from 0.3 to 0.612 um into the core) carry M2 to M5 via stacks
+# M5 supply straps (pitch 5.4 um, pair from 0.3 to 0.804 um into the core) carry M2 to M5 via stacks
 # in every row, which those M4 wires can't pass. So each SRAM's pin edge stands 3 um or more from a
 # strap pair, counted in strap pitches from the core's west edge.
 set strap_pitch [expr {round(5.4 * $microns)}]
 set pair_offset [expr {round(0.3 * $microns)}]
-set pair_width [expr {round(0.312 * $microns)}]
+set pair_width [expr {round(0.504 * $microns)}]
 set clear [expr {round(3.0 * $microns)}]
 set halo_x [expr {round($::env(MACRO_HALO_X) * $microns)}]
 set halo_y [expr {round($::env(MACRO_HALO_Y) * $microns)}]

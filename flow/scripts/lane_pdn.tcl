@@ -11,7 +11,10 @@ add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M4 straps run at minimum width in the middle of a row, because a wider one leaves no room for
 # the M2 to M5 via stacks of the rails beside it
 add_pdn_stripe -grid lane -layer M4 -width 0.024 -spacing 0.246 -pitch 5.4 -offset 0.123 -starts_with POWER
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps are the path along the lane from every crossing of the top's M8 straps, so their
+# width sets most of the block's drop inside the lane (runs/top_grid.rst). 0.216 um is an odd
+# multiple of the minimum width, as the rules require below 0.48 um.
+add_pdn_stripe -grid lane -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M4 M5}
@@ -21,6 +24,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x6
   -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
 add_pdn_connect -grid sram -layers {M4 M5}
 
-pdngen
+# Trimmed M4 straps ended exactly at the edge of the first M5 strap past an SRAM halo, and the V4
+# joint there lacked its end enclosure (V4.M4.EN.1), so the straps keep their ends.
+pdngen -skip_trim
 check_power_grid -net VDD
 check_power_grid -net VSS

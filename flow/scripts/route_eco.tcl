@@ -54,23 +54,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -start_incremental
 
-  # Slew first, then setup, then hold. Slew and hold are repaired with margins because the
-  # rerouted nets come out a little different from the ones the repair saw.
+  # Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets
+  # come out a little different from the ones the repair saw.
   repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -repair_tns 100 -skip_pin_swap
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set_dont_use [get_lib_cells HB*]
 
-  # only new and resized cells move in legalisation, with no padding, since the locked cells
-  # already stand without it
+  # Only new and resized cells move in legalisation. They keep a site clear on each side: placed
+  # without it, about 240 new cells left the detailed router at 32 to 92 markers after 18 passes.
+  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} {
+      lappend moving $inst
+    } elseif {[$inst getPlacementStatus] eq "LOCKED" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
+      lappend moving $inst
     }
   }
+  puts "route_eco: round $round: [llength $moving] new or resized cells"
   set_placement_padding -global -left 0 -right 0
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -10,6 +10,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_route_layers.tcl
 export GLOBAL_ROUTE_ARGS  = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export SKIP_REPORT_METRICS = 1
 
+# repair at global route to 80% of the slew limit: at the full limit, 141 pins of the routed top
+# were over it at the slow corner (top-n)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # the platform gives M8 and M9 no resistance, which stops the final report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_layer_rc.tcl
 
@@ -21,3 +26,4 @@ export ADDITIONAL_GDS     = $(LANE_GDS)
 # margin that covers the difference between the repaired and the rerouted wires
 export ECO_ROUNDS = 1
 export ECO_HOLD_MARGIN = 12
+export ECO_SETUP_MARGIN = 10
