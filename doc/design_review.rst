@@ -165,9 +165,10 @@ model of the ingress and arbitration rules.
        grows the real backlog while the queue stays near 0, and records take about 20 to 25 cycles.
      - None in this round. Record sizes reach the band no earlier than cycle 7, and a queue that counts
        every unknown size at 6 units holds the workload below four descriptors per cycle. The case is
-       stated as open in the specification (Admission limit). A later form that knew first-use
-       descriptors at acceptance and counted other records on arrival took the case from 25 to 20
-       cycles but lost throughput in the merge runs, and was not kept.
+       stated as open in the specification (Admission limit). Two later forms, which knew
+       first-use descriptors at acceptance, reached 20 and 25 cycles and lost throughput in the merge
+       runs, and were not kept. The flush's age rule then closes a frame for each group of four full
+       headers, which keeps the backlog up.
      - Bench run ``test=soak,burst`` fails on it and stays in as a listed miss.
    * - B3
      - minor

@@ -94,7 +94,24 @@ effect on the queue. The queue then holds the ports late and releases them late,
 between bursts and throughput falls. Records of valid contexts that grow to 6 units (far addresses, as
 in ``test=compress``) are not seen for those eight cycles either. The burst still reached 19 cycles
 because the flush's age rule closed a frame for each group of four full headers once the records were
-old, and the unused units of those words reach the queue only when they leave. The change was not
-kept. Of the three forms tried, the committed backlog holds the workload to 3.4 per cycle, the refunded
-queue misses this case, and the mirror misses it by less while losing throughput elsewhere. Closing it
-needs the record size before stage 5 of the lane or a shorter pipeline, and it stays open.
+old, and the unused units of those words reach the queue only when they leave. 
+
+A reading of the mirror's specification by a reviewer who had not written it found a further miss in a
+cycle model: with first-use and valid-context records mixed, the floor at 0 dropped drain that the
+records still in the lanes would use, and records reached 17 to 18 cycles. It proposed a fourth form,
+also tried on the RTL alone (run ``b2-window``). The queue held only records of known size, and each of
+the last eight cycles of acceptances was given an excess of 6 units for each first-use descriptor and 4
+for each other, less 16. The ports were held on the largest of the queue plus all eight excesses and
+each sum of the most recent one to eight. That kept ``test=compress`` at 16 and the workload at 4.000,
+but ``test=burst`` rose to 24 and 25 cycles (400 records over 16 in the first-use part) and the merge
+bursts fell to 3.762 per cycle.
+
+In every form, once full headers fill the egress, records approach their deadline, the age rule of the
+flush closes a frame for each group of four, and each frame then costs a link header and a partly
+filled word. The egress carries about 12 record units per cycle instead of 16, and those unused units
+reach the queue only when their words leave. A short overshoot of the admission therefore turns into a
+lasting backlog. Neither change was kept. Of the four forms tried, the committed backlog holds the
+workload to 3.4 per cycle, the refunded queue misses this case, and the two later forms miss it by
+less or more while losing throughput elsewhere. Closing it needs the record size before stage 5 of the
+lane, a shorter pipeline, or a flush that does not close frames while records keep arriving, which
+changes the link format. It stays open.
