@@ -41,6 +41,10 @@ SDC      ``hcp_top_MODE.sdc``         OpenROAD            defines ``clk`` on the
 latency  ``hcp_lane_CORNER.latency``  none                input of the H-tree script
 =======  ===========================  ==================  ==============================================
 
+The lane's LEF blocks M1 to M5 over its whole outline, including the margin between its core and its
+outline, so a level above can route over a lane only on M6 and up. The pins are on M5 at the south edge
+and are reached from outside the outline, below the lane.
+
 CORNER is ``slow``, ``typical`` or ``fast``, and MODE is ``func`` or ``shift``. The top netlist
 instantiates ``hcp_lane`` four times (``u_lane0`` to ``u_lane3``). The flat-timing loader reads both
 netlists, links ``hcp_top``, reads the lane SPEF once for each instance path and times the design at SS

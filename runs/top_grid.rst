@@ -134,8 +134,15 @@ the minimum; run ``lane-n2``). Its sign-off then failed DRC on a class that stoc
 pdngen joins each M4 strap to a crossing M5 strap with one V4 cut as wide as the strap. The M4 straps
 east of ``u_ctx_store`` start at the first M5 strap past its halo (x = 55.27 um), so the cut there has
 no M4 beyond its west end, and the 24 nm strap gives none above or below it. With 0.12 um straps the
-same joints passed. The lane scripts are back at 0.12 um; a wider strap needs those end joints moved or
-the M4 straps extended first, and that has not been tried.
+same joints passed.
+
+pdngen trims each strap back to its last via, which is why the M4 straps ended exactly at the edge of
+the M5 strap. ``pdngen -skip_trim`` keeps them to the SRAM halo, so every V4 joint has M4 on both sides
+along the strap. On the floorplan of run ``lane-s`` a query of the V4 cuts within 11 nm of an M4 strap
+end found 0, against 68 cut ends in ``lane-n2``. The lane is built with 0.216 um straps again. At the
+first global route of ``lane-s`` the wider straps left four gcells of vertical overflow beside the SRAM
+row (capacity 22, demand 23) while M5 was 15% used, so M4 and M5 now keep 0.05 of their tracks in
+reserve instead of 0.1.
 
 Result
 ======
