@@ -111,3 +111,29 @@ no clustering is reported, and their leaves are cut only by the stop criterion. 
 ``u_ctx_lookup/stage6_context[39]``, on a leaf of 22 flops over 20 by 8 um. The cluster settings did
 not reach the trees that break the limit; those leaves need splitting after the tree is built, or the
 gated nets listed to the builder with their own limits. Neither has been tried.
+
+Leaf buffers moved to their registers
+=====================================
+
+The worst leaf of ``lane-n2`` was ``clknet_4_4__leaf_u_ctx_lookup/stage6_clock``, a BUFx12 with 22
+flops, which legalisation had left about 20 um from them. Each buffer that drives only flop clock pins
+is now moved to the median of its registers before legalisation (``flow/scripts/clock_leaves.tcl``,
+at both levels):
+
+::
+
+   clock_leaves: 162 leaf buffers moved to the median of their registers        (lane-s)
+   clock_leaves: 685 leaf buffers moved to the median of their registers        (top-s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock pins over 60 ps (sign-off, every corner)
+     - worst
+   * - ``lane-n2``
+     - 29 of 2,692 at TT
+     - 114.6 ps at ``u_ctx_lookup/stage6_context[39]``
+   * - ``lane-s``
+     - none
+     - within the limit at SS, TT and FF

@@ -57,6 +57,48 @@ Attempts
    seventeen and then rose to 92; it was stopped there, so this lane has no ECO result, and its
    sign-off (``lane-n2``) ran on the route before the ECO.
 
-The stage now keeps the clock nets' wires, repairs slew and capacitance with a 15% margin and hold with
-a 12 ps margin (``ECO_HOLD_MARGIN``), and runs two rounds in the lane and one in the top, whose detailed
-route takes about an hour. Its results on the rebuilt lane are in the runs table.
+6. ``lane-s`` (scripts of commit 1ddda2a: clock nets keep their wires, slew margin 15%, setup margin
+   10 ps, hold margin 12 ps, one round, a site of padding around each new or resized cell). The first
+   attempt at this run was cut off by a machine restart during its ECO route; the run was repeated
+   from synthesis on a new machine, and its figures before the ECO were the same to the digit. The
+   ECO's detailed route reached 0 markers after 17 passes (6,818, 1,127, 708, 196, 145, 118, 70, 50,
+   50, 5, 4, 4, 1, 1, 1, 1, 0). The timing moved the wrong way:
+
+   ::
+
+      route_eco: round1_before: worst slack max -48.5 tns max -7664.4 worst slack min -20.0
+      route_eco: after: worst slack max -103.9 tns max -7050.0 worst slack min -32.3
+
+   The repair resized 189 cells (163 of them to a faster threshold voltage) and inserted 17 slew
+   buffers, but its hold pass inserted no buffer and stopped after its first pass on the scan enables:
+
+   ::
+
+      0 |       0 |       0 |            0 |    +0.0% | -39.246 | -1302.264 | u_lane_in/stage2_data[70]$_DFF_P_/D
+      final |   6 |       0 |            0 |    +0.8% | -39.138 |  -722.425 | u_ctx_lookup/stage6_context[48]$_DFF_P_/SE
+
+   The worst setup path after the ECO runs from ``scan_en`` through a hold buffer of the clock tree
+   stage (``hold5142``, HB4xp67, 185 ps at SS) to the scan enables of ``stage6_context``, a path that
+   sign-off never times, since both of its modes hold ``scan_en`` constant. The worst hold path runs
+   from ``desc_data`` to ``u_lane_in/stage2_data``, whose hold buffers the setup pass had resized to
+   faster cells.
+
+   Sign-off of ``lane-s`` (``signoff run``, all groups) then gave setup -44.5 ps at SS on 89 inputs
+   (``desc_data[17]`` to ``u_lane_in/stage2_data[17]``, behind three hold cells of 193 ps in all) and
+   hold -28.2 ps at FF on 22 endpoints from ``u_ctx_lookup/stage4_payload`` to
+   ``u_compress/stage5_header``. The inputs were the cause to read. The flow's written SDC keeps the
+   reference register of the port budgets that the CTS stage chose when it read the constraints again
+   after the tree, before any wire was estimated (``u_rec_fifo/g_entry[3].entry[31]``). On the routed
+   lane that register is reached at 133.6 ps at FF against a mean of 155.0 ps, and 268.2 ps at SS
+   against 262.0 ps. The flow therefore timed every input hold check 21 ps harder than sign-off does,
+   filled the input paths with hold cells, and left their setup short at sign-off, where the register
+   is chosen on the routed tree.
+
+   Fixes, in the scripts after ``lane-s``: the CTS stages estimate the tree's wires before they read the
+   constraints again; the ECO reads the SDC once the routed parasitics are in, so the register is
+   chosen as sign-off chooses it; and the ECO cuts the paths from ``scan_en``, which sign-off holds
+   constant in both modes, and writes its SDC without that cut. ``lane-t`` is the lane rebuilt from its
+   placement with these fixes; its figures are in the runs table.
+
+The stage keeps the clock nets' wires, repairs slew and capacitance with a 15% margin, setup with a
+10 ps margin and hold with a 12 ps margin (``ECO_HOLD_MARGIN``), and runs one round at each level.

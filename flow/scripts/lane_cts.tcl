@@ -29,7 +29,10 @@ centre_clock_leaves $block
 
 detailed_placement
 
-# the port budgets count from the tree's mean arrival from here on
+# The port budgets count from the register nearest the tree's mean arrival from here on. It is
+# chosen with the tree's wires estimated: chosen without them, it was 21 ps early at the fast
+# corner once routed (runs/lane_eco.rst).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

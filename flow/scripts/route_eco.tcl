@@ -5,11 +5,12 @@
 # The stages before it repair with estimated wires. Once routed, the extracted parasitics show
 # setup misses at the slow corner and data pins over the slew limit (runs/lane_eco.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 write_db $::env(RESULTS_DIR)/6_1_fill_routed.odb
 set ::eco_scripts [file dirname [file normalize [info script]]]
 
@@ -38,9 +39,28 @@ proc report_eco {label} {
   puts "route_eco: $label: [exec head -3 $file | tr \\n { }]"
 }
 
+# The SDC is read once the routed tree's parasitics are in, so that the port budgets count from
+# the register nearest its mean arrival, as at sign-off. The flow's written SDC keeps the register
+# chosen on the tree before routing, 21 ps early at the fast corner in lane-s, so the repairs added
+# too much hold delay at the inputs and sign-off found their setup short (runs/lane_eco.rst).
+extract
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# scan_en is held constant in both sign-off modes, so its paths to the scan enables are never
+# timed there. Repaired in the flow they took a hold buffer on the enable's tree, and the hold
+# repair stopped on the enables that it could not mend.
+set_false_path -from [get_ports scan_en]
+
 set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
-  extract
+  if {$round > 1} { extract }
   report_eco round${round}_before
 
   remove_fillers
@@ -110,5 +130,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 extract
 report_eco after
 
+# the later steps take the constraints without the ECO's own exception
+unset_path_exceptions -from [get_ports scan_en]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

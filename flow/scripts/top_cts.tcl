@@ -37,7 +37,8 @@ centre_clock_leaves $block
 detailed_placement
 global_connect
 
-# the port budgets count from the tree's mean arrival from here on
+# the port budgets count from the tree's mean arrival from here on, with its wires estimated
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] scan_restitch.tcl]
