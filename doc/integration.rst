@@ -147,6 +147,28 @@ other ports            func      own clock    40% of the period
 every port             shift     own clock    40% of the 10 ns period
 =====================  ========  ===========  ==================================================
 
+Lane port budgets
+-----------------
+
+Each lane's constraints give its ports a budget outside the lane, counted from the lane's mean clock
+arrival like the block's own. Flat timing of both routed levels (runs ``top-s`` and ``lane-s``) reads
+how much of each budget the top uses in all four placed copies. The table gives the worst margin over
+the four lanes, at SS and at FF.
+
+=============================================  ==========  ================  ================
+lane ports                                     budget      margin at SS      margin at FF
+=============================================  ==========  ================  ================
+``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +53.0 ps          +359.9 ps
+``desc_ready``, ``rec_*`` outputs              600 ps      +104.1 ps         +282.8 ps
+``scan_in`` inputs                             550 ps      -130.4 ps         +2.2 ps
+``scan_out`` outputs                           550 ps      -120.8 ps         -76.2 ps
+=============================================  ==========  ================  ================
+
+The functional budgets hold in every copy at both corners. The scan budgets are timed at the 1 ns
+functional period and fail there, in ``u_lane2`` and ``u_lane3`` the most, where the top's scan wires
+are longest. The top's sign-off in its shift mode (10 ns) meets setup and hold on these paths with
+the lane's views.
+
 The views are timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. A stronger
 load must be buffered outside the block.
 
@@ -201,11 +223,11 @@ The block is not signed off. The items below stand in signoff/pending with their
 README gives the runs they come from.
 
 - After ordinary traffic, a sudden run of full headers (first use of destinations, or a clear of all
-  contexts) takes 21 to 25 cycles instead of 16, and the block then accepts 2.0 descriptors per cycle.
+  contexts) takes 20 to 25 cycles instead of 16, and the block then accepts 2.0 descriptors per cycle.
   A chip that issues ``CONTEXT_CLEAR`` of all destinations under full load should expect this.
 - At exactly 16-byte records the block sustains 3.938 descriptors per cycle, not 4.
-- The lane of the current RTL misses setup at SS by 70.6 ps and hold at FF by 22.6 ps, and the top of
-  the current RTL has only been globally routed (-58.6 ps at SS with estimated wires).
-- The top's static drop is expected near 1.9% and 2.1% with the current grid, over its 1.75% share.
-- The lane's own port budgets (in the lane's constraints and ``port_budgets.csv``) come from placed
-  netlists and have not been derived again from flat timing of the routed levels.
+- The lane misses setup at SS by 44.5 ps at its descriptor inputs and hold at FF by 28.2 ps inside,
+  and the skew across both levels is 193.7 ps at SS, with cross-boundary hold 13.2 ps short at FF.
+  The top alone meets setup and hold between its registers.
+- The scan budgets of the lane ports fail when timed at the 1 ns period; the top's sign-off in its
+  shift mode (10 ns) meets setup and hold.

@@ -137,3 +137,57 @@ at both levels):
    * - ``lane-s``
      - none
      - within the limit at SS, TT and FF
+
+Both levels after routing
+=========================
+
+The clock report on ``top-s`` with ``lane-s`` inside, with extracted parasitics of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - largest insertion
+     - 556.4 ps
+     - 387.7 ps
+     - 595 ps
+   * - mean arrival, top registers
+     - 418.1 ps
+     - 241.1 ps
+     -
+   * - mean arrival, lane registers
+     - 483.6 to 495.4 ps
+     - 326.7 to 337.3 ps
+     -
+   * - lane clock pins (taps)
+     - 201.0 to 210.4 ps
+     - 160.2 to 169.7 ps
+     - spread 20 ps
+   * - skew across both levels
+     - 193.7 ps
+     - 180.1 ps
+     - 100 ps
+   * - worst cross-boundary hold, top to lane
+     - +121.8 ps
+     - -13.2 ps (``u_lane2``), -8.5 ps (``u_lane0``)
+     - 0
+
+The H-tree script balanced the top's registers against the lane's registers after legalisation at
+418.9 and 418.6 ps (SS), and 242.4 and 275.7 ps (FF), taking each lane's registers as its tap arrival
+plus the latency in the lane's view (242.2 ps at SS, 146.9 ps at FF). Routed, the lane registers come
+65 to 77 ps later at SS. Two parts add up, read at SS:
+
+- The taps are reached at 201.0 to 210.4 ps against the 176.4 ps that the script estimated on placed
+  wires, 25 to 34 ps later. The unbuffered arms are long M6 and M7 wires of the wide rule.
+- Inside the lanes the registers come 282.6 to 285.0 ps after the tap, against the view's 242.2 ps.
+  The view is written with an ideal edge at the clock pin. The lane's own sign-off, with a BUFx4 on
+  the pin, measures a mean of 262.0 ps, and the arm's slower edge adds the rest.
+
+The top's branch is therefore balanced to an arrival that is 70 to 90 ps too early.
+
+Not yet done: the lane's views written with the arm's slew on its clock pin, and the top's branch
+balanced again on the routed database (as part of the ECO stage), from the extracted arrivals at both
+corners. Neither has been run.

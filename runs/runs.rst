@@ -213,6 +213,38 @@ use the lane's views from its global route.
      - 0 (global)
      - 0 after nine passes (24,084 after the first)
      - tree: top registers 417.8 ps, lane registers 414.9 ps at SS, 241.4 and 275.0 ps at FF
+   * - ``lane-s``
+     - RTL of 5f845a9, flow of 1ddda2a
+     - GDS with the ECO stage, views, full sign-off: setup -44.5 ps at SS on the inputs, hold -28.2 ps at
+       FF, 46 data pins over the slew limit at FF, port skew 50.4 ps; clock slew, DRC, LVS and IR pass
+     - +0.1 ps placed; -19.8 ps at global route; -48.5 ps routed before the ECO, -103.9 ps after it
+       (``scan_en`` paths, flow only)
+     - -7,664 ps routed before the ECO
+     - -7.0 ps at global route; -32.3 ps after the ECO (flow); -28.2 ps at sign-off
+     - 0 (global)
+     - 0 after 17 passes (6,311 after the first), ECO route 0 after 17 passes
+     - cell area 1,950 um2, 58.6% of the core; drop 0.28%
+   * - ``top-s``
+     - RTL of 1ddda2a, flow of 1ddda2a; placed and clock tree on the views of ``lane-s`` at global route,
+       ECO on its routed views
+     - GDS with the ECO stage, full sign-off (see the top's sign-off record), flat timing, clock report
+     - -56.6 ps placed (``scan_in`` to lane scan inputs); -11.6 ps at global route (``scan_en`` to a clock
+       gate); -46.5 ps routed before the ECO, -6.2 ps after it (flow)
+     - -2,151 ps before the ECO, -6.2 ps after it
+     - +6.1 ps at global route (518 hold buffers); +8.8 ps after the ECO
+     - 0 (global)
+     - 0 after 5 passes (25,335 after the first); ECO route 0 after 5 passes (26,739). A first ECO run
+       reached -15.0 ps and +9.7 ps and was lost when its script was changed while it ran
+     - tree: top registers 418.9 ps, lane registers 418.6 ps at SS, 242.4 and 275.7 ps at FF (estimate)
+   * - ``lane-t``
+     - RTL of 5f845a9, flow of ff0c698, from the placement of ``lane-s``
+     - ECO stage running at this commit
+     - -12.4 ps at global route; -136.9 ps routed before the ECO (``u_compress/stage5_difference``)
+     - -6,211 ps routed before the ECO
+     - +2.6 ps at global route (2 hold buffers); +0.9 ps routed before the ECO
+     - 0 (global)
+     - 1 after 24 passes (6,151 after the first)
+     - not measured
 
 Records of the runs that decided something:
 
@@ -228,6 +260,7 @@ Records of the runs that decided something:
 - Lane ECO with extracted parasitics (attempts at the ECO stage).
 - Top grid: M8 straps, drop and DRC.
 - Lane boundary and admission timing.
+- Top LVS shorts of ``top-n`` (lane abstract blocked over its whole outline).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
@@ -235,4 +268,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` from ``lane-route-6`` (drawn by ``scripts/layout_picture.tcl``).
+``lane_routed.png`` and ``top_routed.png`` from ``lane-s`` and ``top-s`` (drawn by
+``scripts/layout_picture.tcl``).

@@ -31,4 +31,6 @@ lane's whole outline before it writes the LEF, so the early and the final abstra
 routing. The pins, on M5 at the south edge from y = 0, keep their access from below. The top's wires
 move from the margins to the band, the channels and M6 and M7.
 
-Not yet checked: a top routed on the new abstract, with LVS on its merged GDS.
+``top-s`` was routed on the new abstract. Its sign-off LVS on the merged GDS finds no short and no
+open (every LVS item passes, and the check asks for the old pending row to be removed), and the
+detailed router ended with no marker.

@@ -65,9 +65,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   set masters [dict create]
+  set locked {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
   if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -99,8 +103,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst $moving {
     dpl::set_padding_inst $inst 1 1
   }
+  # only the cells locked here are released, so the macros keep their own status
   detailed_placement
-  foreach inst [$block getInsts] {
+  foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 
