@@ -97,8 +97,16 @@ Attempts
    Fixes, in the scripts after ``lane-s``: the CTS stages estimate the tree's wires before they read the
    constraints again; the ECO reads the SDC once the routed parasitics are in, so the register is
    chosen as sign-off chooses it; and the ECO cuts the paths from ``scan_en``, which sign-off holds
-   constant in both modes, and writes its SDC without that cut. ``lane-t`` is the lane rebuilt from its
-   placement with these fixes; its figures are in the runs table.
+   constant in both modes, and writes its SDC without that cut.
+
+7. ``lane-t``, the lane rebuilt from the placement of ``lane-s`` with these fixes. At global route the
+   CTS stage's reference register now leaves the inputs with 2 hold buffers and +2.6 ps of hold, where
+   ``lane-s`` needed 84 and kept -7.0 ps. In the ECO the hold pass ran to its end and inserted 125
+   buffers (``lane-s``: none), leaving -18.7 ps on the descriptor inputs in the flow's own timing. The
+   route before the ECO came out 88 ps worse in setup than ``lane-s`` on the same stage 5 path
+   (-136.9 ps, with one router marker left after 24 passes), which was not read further. The ECO's
+   detailed route was stopped by hand at 70 markers after nine passes, for lack of time, so
+   ``lane-t`` has no sign-off figures.
 
 The stage keeps the clock nets' wires, repairs slew and capacitance with a 15% margin, setup with a
 10 ps margin and hold with a 12 ps margin (``ECO_HOLD_MARGIN``), and runs one round at each level.

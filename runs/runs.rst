@@ -217,7 +217,7 @@ use the lane's views from its global route.
      - RTL of 5f845a9, flow of 1ddda2a
      - GDS with the ECO stage, views, full sign-off: setup -44.5 ps at SS on the inputs, hold -28.2 ps at
        FF, 46 data pins over the slew limit at FF, port skew 50.4 ps; clock slew, DRC, LVS and IR pass
-     - +0.1 ps placed; -19.8 ps at global route; -48.5 ps routed before the ECO, -103.9 ps after it
+     - +0.1 ps placed; -19.3 ps at global route; -48.5 ps routed before the ECO, -103.9 ps after it
        (``scan_en`` paths, flow only)
      - -7,664 ps routed before the ECO
      - -7.0 ps at global route; -32.3 ps after the ECO (flow); -28.2 ps at sign-off
@@ -238,10 +238,13 @@ use the lane's views from its global route.
      - tree: top registers 418.9 ps, lane registers 418.6 ps at SS, 242.4 and 275.7 ps at FF (estimate)
    * - ``lane-t``
      - RTL of 5f845a9, flow of ff0c698, from the placement of ``lane-s``
-     - ECO stage running at this commit
-     - -12.4 ps at global route; -136.9 ps routed before the ECO (``u_compress/stage5_difference``)
+     - ECO stage: repair done, its detailed route stopped by hand at 70 markers after nine passes, for lack of
+       time; no sign-off
+     - -12.4 ps at global route (``lane-s`` -19.3 ps); -136.9 ps routed before the ECO
+       (``u_compress/stage5_difference``, not read further); -124.4 ps after the ECO's repair (estimate)
      - -6,211 ps routed before the ECO
-     - +2.6 ps at global route (2 hold buffers); +0.9 ps routed before the ECO
+     - +2.6 ps at global route with 2 hold buffers (``lane-s`` -7.0 ps with 84); +0.9 ps routed before the
+       ECO; -18.7 ps after the ECO's hold pass, which now inserted 125 buffers (``lane-s`` none)
      - 0 (global)
      - 1 after 24 passes (6,151 after the first)
      - not measured
