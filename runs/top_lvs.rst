@@ -1,6 +1,6 @@
-=====================
+======================
 Top LVS shorts (top-n)
-=====================
+======================
 
 The sign-off of run ``top-n`` found two shorts that the detailed router and the routing check did not
 report:
