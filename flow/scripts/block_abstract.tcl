@@ -20,11 +20,19 @@ if {$source eq "6_final"} {
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
-# mean register arrival behind the clock pin, which the level above balances against
+# Mean register arrival behind the clock pin, which the level above balances against, as a table
+# over the edge's transition at the pin. Measured with an ideal edge alone, it was 41 ps (SS) and
+# 20 ps (FF) short of the lanes' arrival behind the H-tree's unbuffered arms, and the top's tree was
+# balanced that much too early (runs/clock_trees.rst). The level above reads the transition at each
+# pin and interpolates.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set latency [open $out/${design}_$corner.latency w]
-puts $latency [format %.1f [mean_clock_arrival clk]]
+puts $latency "# $design $corner: transition at the clk pin (ps), mean register arrival behind it (ps)"
+foreach slew {0 20 40 80 120 160 200 240 280 320 360 400} {
+  set_input_transition $slew [get_ports clk]
+  puts $latency [format "%d %.1f" $slew [mean_clock_arrival clk]]
+}
 close $latency
 
 # The abstract's obstruction covers only the shapes that exist when it is written, so the view of the

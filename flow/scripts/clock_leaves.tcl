@@ -38,3 +38,79 @@ proc centre_clock_leaves {block} {
   }
   puts "clock_leaves: $moved leaf buffers moved to the median of their registers"
 }
+
+# The tree builder can leave a register on a branch net, among the inputs of leaf buffers: in top-s,
+# u_steer/lane_clear[0] hung on a net that drove 14 leaf buffers over 80 um, and its clock pin was
+# 148 ps of slew against 60 (runs/clock_trees.rst). Each such register moves to the nearest leaf net
+# below the same branch, so that it stays behind the same clock gates.
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match DFF* $name] || [string match SDF* $name]}]
+}
+
+proc branch_leaves {net} {
+  set leaves {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} continue
+    set master [[$inst getMaster] getName]
+    # the tree builder's dummy loads (an inverter with its output open) count for nothing
+    if {[string match INV* $master] && [[$inst findITerm Y] getNet] eq "NULL"} continue
+    set registers_only 0
+    if {![string match BUF* $master]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend leaves {*}[branch_leaves [$out getNet]]
+      }
+    }
+  }
+  if {$registers_only} { return [list $net] }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc hang_stray_sinks {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set strays {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend strays $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {!$buffers || ![llength $strays]} continue
+    set leaves [lsearch -all -inline -not -exact [branch_leaves $net] $net]
+    if {![llength $leaves]} continue
+    foreach iterm $strays {
+      lassign [$iterm getAvgXY] - x y
+      set best ""
+      foreach leaf $leaves {
+        set driver [net_driver $leaf]
+        if {$driver eq ""} continue
+        set box [$driver getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      puts "clock_leaves: [[$iterm getInst] getName] moved from branch [$net getName] to leaf [[lindex $best 1] getName]"
+      incr moved
+    }
+  }
+  puts "clock_leaves: $moved registers moved from branch nets to leaf nets"
+}

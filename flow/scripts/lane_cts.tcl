@@ -25,6 +25,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels 
 
 attach_sram_clocks $block $sram_pins
 source [file join [file dirname [info script]] clock_leaves.tcl]
+hang_stray_sinks $block
 centre_clock_leaves $block
 
 detailed_placement

@@ -8,6 +8,16 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
+# Synthesis leaves one tie cell per constant in each module. One TIELO drove the 14 constant bits of
+# the record FIFO's write data into all six entries (98 pins), whose slew broke the limit at every
+# corner (lane-s, lane-t; runs/lane_eco.rst). Ties are split one per load, as at the top, ahead of the
+# scan swap, whose scan_tie_low net must stay whole until the chains are stitched.
+foreach cell_and_port [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $cell_and_port tie_cell tie_port
+  set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+  repair_tie_fanout $tie_lib/$tie_cell/$tie_port
+}
+
 source flow/scripts/scan_swap.tcl
 
 # cell and SRAM area of the scan netlist

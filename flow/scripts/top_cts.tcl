@@ -33,6 +33,7 @@ attach_sram_clocks $block $sram_pins
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] top_htree.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+hang_stray_sinks $block
 centre_clock_leaves $block
 detailed_placement
 global_connect

@@ -172,28 +172,8 @@ foreach net {htree_trunk_south htree_trunk_north htree_arms} {
 # in the vertical channel. The slow corner decides the count.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set lane_latency [dict create]
-foreach corner $::env(CORNERS) {
-  set file $::env(LANE_VIEW_DIR)/hcp_lane_$corner.latency
-  if {![file exists $file]} {
-    utl::error FLW 934 "no lane latency file $file"
-  }
-  set handle [open $file]
-  dict set lane_latency $corner [string trim [read $handle]]
-  close $handle
-}
-
-# mean arrival at lane registers, in ps
-proc lane_arrival {corner} {
-  global lane_latency
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin [get_pins u_lane*/clk] {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [sta::time_sta_ui [dict get $times clk $corner]]}]
-  }
-  return [expr {$total / 4 + [dict get $lane_latency $corner]}]
-}
+source [file join [file dirname [info script]] htree_balance.tcl]
+read_lane_latency
 
 proc report_tap {label} {
   foreach corner $::env(CORNERS) {

@@ -1,0 +1,69 @@
+# The lanes' register arrival as the top sees it, shared by the H-tree script (placed wires) and the
+# ECO stage (extracted wires). Needs /opt/signoff/sdc.tcl and LANE_VIEW_DIR.
+#
+# Each lane view comes with a table of its mean register arrival behind the clock pin against the
+# edge's transition at that pin (flow/scripts/block_abstract.tcl). The H-tree's arms are long
+# unbuffered wires, so the transition at the lane pins is slow, and a single figure for an ideal
+# edge left the top's tree balanced 41 ps too early at SS (runs/clock_trees.rst).
+
+proc read_lane_latency {} {
+  global lane_latency
+  set lane_latency [dict create]
+  foreach corner $::env(CORNERS) {
+    set file $::env(LANE_VIEW_DIR)/hcp_lane_$corner.latency
+    if {![file exists $file]} {
+      utl::error FLW 934 "no lane latency file $file"
+    }
+    set handle [open $file]
+    set table {}
+    foreach line [split [read $handle] \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
+        utl::error FLW 936 "$file: cannot read '$line'"
+      }
+      lappend table $line
+    }
+    close $handle
+    if {[llength $table] < 2} {
+      utl::error FLW 937 "$file: a table of at least two transitions is needed"
+    }
+    dict set lane_latency $corner [lsort -real -index 0 $table]
+  }
+}
+
+# latency behind a lane pin whose edge has the given transition (ps), linear between the table's
+# rows; beyond its last row the line through the last two rows carries on
+proc lane_latency_at {corner slew} {
+  global lane_latency
+  set table [dict get $lane_latency $corner]
+  set low [lindex $table 0]
+  foreach high [lrange $table 1 end] {
+    if {$slew <= [lindex $high 0]} break
+    set low $high
+  }
+  if {$high eq $low} { set low [lindex $table end-1] }
+  lassign $low s0 l0
+  lassign $high s1 l1
+  return [expr {$l0 + ($l1 - $l0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# Transition at a lane clock pin, in ps: with the slow and fast corners loaded, the late transition is
+# the slow corner's and the early one the fast corner's.
+proc lane_pin_slew {pin corner} {
+  set property [expr {$corner eq "fast" ? "slew_min_rise" : "slew_max_rise"}]
+  return [get_property $pin $property]
+}
+
+# mean arrival at lane registers, in ps
+proc lane_arrival {corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set pins [get_pins u_lane*/clk]
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set total [expr {$total + [sta::time_sta_ui [dict get $times clk $corner]] + \
+      [lane_latency_at $corner [lane_pin_slew $pin $corner]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
