@@ -68,7 +68,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 TOP_LANE_LATENCY = $(TOP_LANE_DIR)/hcp_lane_slow.latency $(TOP_LANE_DIR)/hcp_lane_fast.latency
-$(eval $(call content_stamp,top-cts,$(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/cts_repair.tcl $(TOP_SCRIPTS)/top_htree.tcl $(TOP_SCRIPTS)/sram_clocks.tcl $(TOP_SCRIPTS)/scan_restitch.tcl $(TOP_SCRIPTS)/scan_common.tcl $(TOP_ROOT)/flow/top/backend.mk $(TOP_LANE_LATENCY)))
+$(eval $(call content_stamp,top-cts,$(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/cts_repair.tcl $(TOP_SCRIPTS)/top_htree.tcl $(TOP_SCRIPTS)/htree_balance.tcl $(TOP_SCRIPTS)/sram_clocks.tcl $(TOP_SCRIPTS)/scan_restitch.tcl $(TOP_SCRIPTS)/scan_common.tcl $(TOP_ROOT)/flow/top/backend.mk $(TOP_LANE_LATENCY)))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(STAMPS)/top-cts.sha
 	$(call top_stage,top_cts,4_cts)
 	test -f $@
@@ -84,7 +84,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
 # metal fill, final report with extraction, and GDS with the lanes' layout
 # the ECO's detailed route stops at the flow's default pass count
 TOP_ROUTE_ITERATIONS = 64
-$(eval $(call content_stamp,top-eco,$(TOP_SCRIPTS)/route_eco.tcl))
+$(eval $(call content_stamp,top-eco,$(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/htree_balance.tcl))
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_route.odb $(TOP_LANE_GDS) $(STAMPS)/top-eco.sha
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) RUN_SCRIPT=$(TOP_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=6_eco run

@@ -67,3 +67,62 @@ proc lane_arrival {corner} {
   }
   return [expr {$total / [llength $pins]}]
 }
+
+proc report_htree {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "htree: %s, %s corner: top registers %.1f ps, lane registers %.1f ps" $label $corner \
+      [mean_clock_arrival clk $corner] [lane_arrival $corner]]
+  }
+}
+
+# ECO stage: the tap delay chain set again from the extracted arrivals. The H-tree script balanced
+# the top's registers against the lanes' on placed wires, and the routed taps came 25 to 34 ps later
+# than that estimate (top-s, runs/clock_trees.rst). While the lanes are later than the top's
+# registers at every corner, BUFx4 delay buffers are added after the last one on the top's tap, beside
+# it; legalisation and routing follow in the ECO. The arms' wire delay is the same at every corner and
+# the buffers' is not, so the two corners can't both be met: on top-s, four buffers left 3.8 ps at SS
+# and 50.3 ps at FF, and a fifth turns SS by about 24 ps, which halves the larger gap. The new nets
+# have no extracted wires, so each buffer counts with its own delay only, and the figures after the
+# ECO's extraction are the ones that count.
+proc htree_rebalance {} {
+  set block [ord::get_db_block]
+  set tap_net [$block findNet htree_top_tap]
+  if {$tap_net eq "NULL"} { utl::error FLW 938 "no htree_top_tap net" }
+  set added 0
+  while {1} {
+    set gaps {}
+    foreach corner $::env(CORNERS) {
+      set gap [expr {[lane_arrival $corner] - [mean_clock_arrival clk $corner]}]
+      puts [format "htree: ECO, lanes %.1f ps after the top's registers at the %s corner" $gap $corner]
+      lappend gaps $gap
+    }
+    if {[tcl::mathfunc::min {*}$gaps] <= 0.0} break
+    if {$added >= 12} {
+      utl::warn FLW 939 "htree: the lanes are still later at every corner after 12 delay buffers"
+      break
+    }
+    set driver ""
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set previous [$driver getInst]
+    set index 1
+    while {[$block findInst htree_top_delay_$index] ne "NULL"} { incr index }
+    set name htree_top_delay_$index
+    set inner [odb::dbNet_create $block ${name}_net]
+    $inner setSigType CLOCK
+    $driver disconnect
+    $driver connect $inner
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set box [$previous getBBox]
+    $buffer setOrient [$previous getOrient]
+    $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $tap_net
+    incr added
+    puts "htree: ECO, $name added after [$previous getName]"
+  }
+  puts "htree: ECO, $added delay buffers added on the top's tap"
+}

@@ -17,6 +17,10 @@ foreach cell_and_port [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
   set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
   repair_tie_fanout $tie_lib/$tie_cell/$tie_port
 }
+# the split ties stand at the origin, outside the rows, until global placement places them
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus NONE }
+}
 
 source flow/scripts/scan_swap.tcl
 

@@ -58,10 +58,19 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 # repair stopped on the enables that it could not mend.
 set_false_path -from [get_ports scan_en]
 
+# At the top, the H-tree's tap delay is set again from the extracted arrivals (htree_balance.tcl).
+set htree [expr {[$block findNet htree_arms] ne "NULL"}]
+if {$htree} {
+  source /opt/signoff/sdc.tcl
+  source [file join $::eco_scripts htree_balance.tcl]
+  read_lane_latency
+}
+
 set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} { extract }
   report_eco round${round}_before
+  if {$htree} { report_htree "round $round, extracted" }
 
   remove_fillers
   set masters [dict create]
@@ -77,6 +86,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
   global_route -start_incremental
+  if {$htree} { htree_rebalance }
 
   # Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets
   # come out a little different from the ones the repair saw.
@@ -114,11 +124,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # stopped the detailed router on pins without access points (DRT-1231) and left about 2,000
   # shorts with untouched wires that it did not remove in 24 passes. The clock nets keep their
   # wires, since the repair does not touch them and a new clock route moved hold by 40 ps
-  # (runs/lane_eco.rst).
+  # (runs/lane_eco.rst). The H-tree's wide-rule nets at the top are the exception: kept while the
+  # data nets beside them were routed again, they ended with 21 spacing markers on M6 and M7 at
+  # sign-off (top-s), so they are routed again with the data, as in the first route.
   global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
   set wires 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" && ![string match htree_* [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -134,6 +147,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 extract
 report_eco after
+if {$htree} { report_htree "after the ECO, extracted" }
 
 # the later steps take the constraints without the ECO's own exception
 unset_path_exceptions -from [get_ports scan_en]
