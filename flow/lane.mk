@@ -46,7 +46,7 @@ $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb $(STAMPS)/lane-cts.sha
 	test -f $@
 
 # global routing, then detailed routing and filler cells
-$(eval $(call content_stamp,lane-grt,flow/scripts/lane_route_layers.tcl flow/lane/backend.mk))
+$(eval $(call content_stamp,lane-grt,flow/scripts/lane_route_layers.tcl flow/scripts/lane_grt_layers.tcl flow/lane/backend.mk))
 $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb $(STAMPS)/lane-grt.sha
 	$(LANE_FLOW) do-5_1_grt
 

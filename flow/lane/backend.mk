@@ -3,7 +3,7 @@ export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # routing: the global router's layer capacities, also read by the placer
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/lane_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/lane_grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export SKIP_REPORT_METRICS = 1
 
