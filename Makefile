@@ -116,7 +116,7 @@ views-copy:
 	  done; \
 	done; \
 	for corner in slow typical fast; do copy $(LANE_BUILD)/hcp_lane_$$corner.latency $(HANDOFF)/hcp_lane_$$corner.latency; done; \
-	for script in top_htree top_cts top_route_layers; do copy flow/scripts/$$script.tcl $(HANDOFF)/htree/$$script.tcl; done; \
+	for script in top_htree htree_balance top_cts clock_leaves top_route_layers; do copy flow/scripts/$$script.tcl $(HANDOFF)/htree/$$script.tcl; done; \
 	if [ -n "$$missing" ]; then echo "views-copy: missing:$$missing"; exit 1; fi; \
 	echo "views-copy: every view copied to $(HANDOFF)"
 
