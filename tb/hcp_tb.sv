@@ -1203,6 +1203,9 @@ module hcp_tb;
       reset_pin_high = 1;
       reset_high_edge = cycle;
     end
+    if (!rst_n && cycle == reset_low_edge + CORE_RESET_CYCLES - 1) begin
+      $asserton;
+    end
     ready_window = reset_low_edge >= 0 && cycle >= reset_low_edge + READY_RESET_DELAY
                    && (reset_high_edge < 0 || cycle <= reset_high_edge + READY_RESET_DELAY);
     egress_window = reset_low_edge >= 0 && cycle >= reset_low_edge + EGRESS_RESET_DELAY
@@ -3598,6 +3601,10 @@ module hcp_tb;
     part_start_cycle = 0;
     parts_done = 0;
     part_test = test_name;
+
+    // the reset pipeline powers up random and can arm the rtl assertions' checking flag early, so they
+    // are judged only once the first core reset has held for its minimum length
+    $assertoff;
 
     // both resets from time zero, unless the run starts from an unknown state
     core_reset_by_core_n = 1'b1;
