@@ -191,3 +191,101 @@ The top's branch is therefore balanced to an arrival that is 70 to 90 ps too ear
 Not yet done: the lane's views written with the arm's slew on its clock pin, and the top's branch
 balanced again on the routed database (as part of the ECO stage), from the extracted arrivals at both
 corners. Neither has been run.
+
+Lane latency against the edge at its pin
+========================================
+
+The H-tree's arms end on the lane clock pins with a slow edge. Read on ``top-s`` with its extracted
+parasitics, the transition at the four pins is 296.3 to 324.1 ps at SS and about the same at FF, since
+the arms' wire dominates it. The lane view's single latency figure assumed an ideal edge. The view script
+now writes a table of the mean register arrival against the transition at ``clk`` (0 to 400 ps), each
+corner in its own session, and ``htree_balance.tcl`` interpolates it at the transition that it reads at
+each pin. On ``top-s`` with the tables of ``lane-s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane register arrival
+     - SS
+     - FF
+   * - flat clock report, extracted (``top-s``, ``lane-s``)
+     - 483.6 to 495.4 ps
+     - 326.7 to 337.3 ps
+   * - H-tree script with the ideal-edge figure
+     - 418.6 ps (placed wires)
+     - 275.7 ps (placed wires)
+   * - ``lane_arrival`` with the tables, extracted wires
+     - 491.6 ps
+     - 333.8 ps
+
+The tables account for the lane side of the 70 to 90 ps error. The arms themselves still come 25 to 34
+ps later routed than on placed wires, which only the routed database shows.
+
+Tap delay set again in the ECO stage
+====================================
+
+The ECO stage of the top now reads the tables, measures both levels' mean register arrival on the
+extracted database, and adds BUFx4 delay buffers after the last one on the top's tap while the lanes
+are later than the top's registers at every corner. The arms' wire delay is the same at SS and FF and a
+buffer's is not, so both corners can't be balanced. On ``top-s`` (a test of the procedure on the final
+database, nothing written):
+
+::
+
+   htree: ECO, lanes 73.5 ps after the top's registers at the slow corner
+   htree: ECO, lanes 92.7 ps after the top's registers at the fast corner
+   ...
+   htree: ECO, lanes 3.8 ps after the top's registers at the slow corner
+   htree: ECO, lanes 50.3 ps after the top's registers at the fast corner
+   htree: ECO, lanes -20.1 ps after the top's registers at the slow corner
+   htree: ECO, lanes 36.4 ps after the top's registers at the fast corner
+   htree: ECO, 5 delay buffers added on the top's tap
+
+The first buffer showed no gain because the tap net lost its extracted parasitics when its driver
+changed; each later one moved the slow corner by 24 ps and the fast corner by 14 ps.
+
+Registers on branch nets
+========================
+
+The tree builder left registers on branch nets, among the inputs of leaf buffers. In ``top-s``,
+``u_steer/lane_clear[0]`` hung on ``clknet_3_2__leaf_clk_regs``, which drives 14 leaf buffers over about
+80 um, and its clock pin was at 148.2 ps of transition at TT. ``u_packer/word1_data[420]``, the top's
+port-skew miss (55.4 ps early), was another. ``clock_leaves.tcl`` now moves each such register to the
+nearest leaf net below the same branch, so that it stays behind the same clock gates. Run on the final
+databases of ``top-s`` and ``lane-s`` it found ten registers in the top and two in the lane:
+
+::
+
+   clock_leaves: u_packer/word1_data\[420\]$_DFF_P_ moved from branch clknet_3_3_0_u_packer\/word1_clk to leaf clknet_leaf_4_u_packer\/word1_clk
+   clock_leaves: 10 registers moved from branch nets to leaf nets
+   clock_leaves: u_lane_in/stage2_clear_index\[1\]$_DFF_P_ moved from branch clknet_3_2__leaf_clk_regs to leaf clknet_leaf_49_clk_regs
+   clock_leaves: 2 registers moved from branch nets to leaf nets
+
+``top-u``
+=========
+
+``top-u`` was placed, given its tree and routed on the global-route views of ``lane-u``, with the lane
+latency tables. The tree stage's balancing loop added buffers alternately on the top's tap and on the
+trunk, since a BUFx4 on the tap (about 24 ps) and a BUFx12 on the trunk (about 20 ps) each overshot its
+8 ps window, and it ended with three on the tap and two on the trunk:
+
+::
+
+   htree: before the tap delay, slow corner: top registers 409.1 ps, lane registers 443.4 ps
+   htree: with 3 delay buffers on the top's tap and 2 on the trunk, slow corner: top registers 481.3 ps, lane registers 488.8 ps
+   htree: with 3 delay buffers on the top's tap and 2 on the trunk, fast corner: top registers 278.2 ps, lane registers 314.7 ps
+
+Extracted in the ECO stage, the lanes were 12.8 ps earlier than the top's registers at SS and 21.8 ps
+later at FF, so the stage added no delay buffer:
+
+::
+
+   htree: round 1, extracted, slow corner: top registers 479.0 ps, lane registers 466.2 ps
+   htree: round 1, extracted, fast corner: top registers 275.9 ps, lane registers 297.7 ps
+   htree: after the ECO, extracted, slow corner: top registers 479.0 ps, lane registers 467.4 ps
+   htree: after the ECO, extracted, fast corner: top registers 275.5 ps, lane registers 298.6 ps
+
+With the transition at the lane pins counted, the placed estimate of the lanes' arrival came out 22
+ps late at SS, not 25 to 34 ps early as in ``top-s``. The two trunk buffers are a cost of the loop's
+alternation: they add about 40 ps to the lanes' insertion, which a window as wide as the step would
+have saved.

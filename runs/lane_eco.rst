@@ -108,5 +108,27 @@ Attempts
    detailed route was stopped by hand at 70 markers after nine passes, for lack of time, so
    ``lane-t`` has no sign-off figures.
 
+8. ``lane-u``, the lane rebuilt from its floorplan with the scripts of this round. The slew misses at
+   FF of ``lane-s`` and ``lane-t`` were the record FIFO's write data for the 14 record bits that are
+   constant: synthesis leaves one tie cell per constant in a module, and one TIELO drove all 98 pins
+   of those bits in the six entries and the output mux (``record_data[18]`` to ``[31]``, 372 ps at FF
+   in ``lane-t``). The stock flow splits ties in its floorplan step, which the lane's own floorplan
+   script had left out. It now splits them ahead of the scan swap (39 TIELO and 192 TIEHI cells), and
+   the slew list of the routed ``lane-u`` before its ECO has none of those pins.
+
+   The first attempt at this run stopped in global route. After the hold repair the incremental route
+   found one gcell below the SRAM row over capacity (17 tracks, 18 wires) and ended with GRT-0232; the
+   global router now keeps 0.15 of M2 and M3 in reserve, the placer still 0.2. The second attempt routed
+   globally without overflow, with setup -43.1 ps at SS and hold +6.0 ps with six hold buffers.
+
+   Routed, the setup path from ``u_ctx_lookup/stage4_use_bypass`` to ``u_compress/stage5_difference``
+   read -132.0 ps before the ECO (``lane-t``: -136.9 ps on the same endpoint). Two causes add up. The
+   launching register is clocked 56.6 ps after the capturing one (294.1 against 237.5 ps at SS): the
+   stage-4 gate hangs on a leaf buffer 62 ps from its parent, and its gated tree has one level more
+   than stage 5's. And a BUFx2 of the global route's repair drives 16 loads and 14.7 fF, 177 ps,
+   where the global route had estimated far less. The branches' mean arrivals at SS range from 245.1
+   ps (the record FIFO's output gate) to 277.6 ps (stage 4). The ECO's repair took setup to -62.5 ps
+   before its route, and stopped hold at -9.9 ps on ``stage6_context`` scan inputs.
+
 The stage keeps the clock nets' wires, repairs slew and capacitance with a 15% margin, setup with a
 10 ps margin and hold with a 12 ps margin (``ECO_HOLD_MARGIN``), and runs one round at each level.
