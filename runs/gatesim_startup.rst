@@ -1,6 +1,6 @@
-==================================
+===================================
 Gate-level runs from a random start
-==================================
+===================================
 
 The final top netlist of ``top-s`` failed every gate-level run from one of the four starts that
 sign-off uses (random seed 1), at the 1.5 ns edge:

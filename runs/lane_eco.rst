@@ -130,5 +130,11 @@ Attempts
    ps (the record FIFO's output gate) to 277.6 ps (stage 4). The ECO's repair took setup to -62.5 ps
    before its route, and stopped hold at -9.9 ps on ``stage6_context`` scan inputs.
 
+   The lane's own detailed route had ended at 44 markers after 24 passes. The ECO's detailed route
+   went 6,944, 1,265, 879, 366, 306, 235, 193, 182, 182, 182, 150, 139, 118, 104, 98 and 86 markers in
+   sixteen passes (mostly shorts and end-of-line keep-outs on M2 and M4), each pass slower than the
+   last. It was stopped by hand in its seventeenth pass, for lack of time, so ``lane-u`` has no final
+   database and no sign-off. ``lane-s`` had converged to 0 in 17 passes with the same stage.
+
 The stage keeps the clock nets' wires, repairs slew and capacitance with a 15% margin, setup with a
 10 ps margin and hold with a 12 ps margin (``ECO_HOLD_MARGIN``), and runs one round at each level.

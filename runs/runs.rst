@@ -248,6 +248,31 @@ use the lane's views from its global route.
      - 0 (global)
      - 1 after 24 passes (6,151 after the first)
      - not measured
+   * - ``lane-u``
+     - RTL of 5f845a9, flow of ff66fbf
+     - ECO stage: repair done, its detailed route stopped by hand at 86 markers after 16 passes, for lack
+       of time; no final database, no sign-off
+     - -43.1 ps at global route (``u_compress/stage5_difference``); -132.0 ps routed before the ECO,
+       -62.5 ps after the ECO's repair (estimate)
+     - -4,495 ps routed before the ECO
+     - +6.0 ps at global route with 6 hold buffers; -9.9 ps routed before the ECO and after its hold pass
+     - 0 (global); a first attempt stopped on one gcell of overflow after the hold repair (GRT-0232)
+     - 44 after 24 passes (6,600 after the first); ECO route 86 after 16 passes when stopped
+     - ties split one per load (39 TIELO, 192 TIEHI); one register moved off a branch net
+   * - ``top-u``
+     - RTL of 1ddda2a, flow of ff66fbf; placed, clock tree, routing, ECO and final report on the views of
+       ``lane-u`` at global route, since the routed lane was not ready
+     - final database after the ECO stage, no GDS (it merges the lane's, which was not made); sign-off of
+       the timing, clock, routing, structure and gate-level groups and of the rest that needs no lane
+       GDS, on the views of ``lane-u`` at global route (runs/signoff_top_u.txt)
+     - -58.8 ps placed (``u_lane3/scan_in[13]``); -10.2 ps at global route (``scan_en`` to a clock gate,
+       flow only); -36.4 ps routed before the ECO, -51.4 ps after it (flow)
+     - -3,349 ps before the ECO, -216 ps after it
+     - +6.0 ps at global route (126 hold buffers); -2.9 ps before the ECO, +8.3 ps after it
+     - 0 (global)
+     - 0 after 7 passes (24,349 after the first); ECO route 0 after 7 passes (26,413)
+     - tree: top registers 479.0 ps, lanes 466.2 ps at SS, 275.9 and 297.7 ps at FF (extracted, before the
+       ECO); 3 delay buffers on the tap and 2 on the trunk from the tree stage, none added by the ECO
 
 Records of the runs that decided something:
 
@@ -264,6 +289,7 @@ Records of the runs that decided something:
 - Top grid: M8 straps, drop and DRC.
 - Lane boundary and admission timing.
 - Top LVS shorts of ``top-n`` (lane abstract blocked over its whole outline).
+- Gate-level runs from a random start (the bench's assertion switch).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
@@ -271,5 +297,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` and ``top_routed.png`` from ``lane-s`` and ``top-s`` (drawn by
+``lane_routed.png`` from ``lane-s`` and ``top_routed.png`` from ``top-u`` (drawn by
 ``scripts/layout_picture.tcl``).
