@@ -13,7 +13,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports
 
+# The detailed router's last markers (lane-u, 44 after 24 passes) and the global router's one gcell of
+# overflow lay below the middle context SRAM, where its data nets cross the east-west traffic under
+# the SRAM row. Cells there are kept at a lower density, so that their pins leave M2 and M3 tracks
+# to the crossing nets (runs/lane_eco.rst).
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set macros [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+  [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]]
+set middle [[lindex $macros [expr {[llength $macros] / 2}]] getBBox]
+set core [$block getCoreArea]
+create_blockage -max_density 60 -region [list \
+  [expr {double([$middle xMin]) / $microns - $::env(MACRO_HALO_X)}] [expr {double([$core yMin]) / $microns}] \
+  [expr {double([$middle xMax]) / $microns + $::env(MACRO_HALO_X)}] [expr {double([$middle yMin]) / $microns}]]
+set blockage [lindex [$block getBlockages] end]
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -keep_resize_below_overflow 0
+
+# the legaliser's check counts the tap cells under the blockage as out of their rows
+odb::dbBlockage_destroy $blockage
 
 source flow/scripts/scan_stitch.tcl
 
