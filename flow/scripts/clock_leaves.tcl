@@ -114,3 +114,36 @@ proc hang_stray_sinks {block} {
   }
   puts "clock_leaves: $moved registers moved from branch nets to leaf nets"
 }
+
+# The placer can leave a clock gate far from the tree below it: in top-u, u_merge/g_input[1].u_gate
+# stood 24.7 um from the one buffer that it drives, and that unbuffered net reached 171 ps of slew
+# against 60 (runs/clock_trees.rst). Each gate moves to the median of its loads, so that the long
+# wire is the one on its clock input, which a tree buffer drives.
+proc gates_to_loads {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} continue
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    set box [$inst getBBox]
+    set x [expr {[lindex $xs $middle] - [$box getDX] / 2}]
+    set y [expr {[lindex $ys $middle] - [$box getDY] / 2}]
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < 5 * [$block getDbUnitsPerMicron]} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock_leaves: $moved clock gates moved to the median of their loads"
+}

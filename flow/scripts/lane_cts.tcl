@@ -27,6 +27,7 @@ attach_sram_clocks $block $sram_pins
 source [file join [file dirname [info script]] clock_leaves.tcl]
 hang_stray_sinks $block
 centre_clock_leaves $block
+gates_to_loads $block
 
 detailed_placement
 

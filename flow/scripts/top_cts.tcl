@@ -35,6 +35,7 @@ source [file join [file dirname [info script]] top_htree.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 hang_stray_sinks $block
 centre_clock_leaves $block
+gates_to_loads $block
 detailed_placement
 global_connect
 
