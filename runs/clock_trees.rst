@@ -289,3 +289,36 @@ With the transition at the lane pins counted, the placed estimate of the lanes' 
 ps late at SS, not 25 to 34 ps early as in ``top-s``. The two trunk buffers are a cost of the loop's
 alternation: they add about 40 ps to the lanes' insertion, which a window as wide as the step would
 have saved.
+
+The tree stage's loop now chooses its side from the first gap and adds buffers on that side only, until
+the gap is within half a step (12 ps on the tap, 10 ps on the trunk). It has not run on a routed top yet
+(``top-v`` is the first).
+
+The H-tree's arms as routed
+===========================
+
+The arms' edge at the lane pins was read again on the final database of ``top-u`` (extracted, SS):
+
+::
+
+   Net htree_arms
+    Pin capacitance: 27.2
+    Wire capacitance: 29.9
+   htree_centre/Y slew_max_rise=52.504425
+   u_lane0/clk slew_max_rise=153.014511
+   u_lane1/clk slew_max_rise=151.592316
+   u_lane2/clk slew_max_rise=163.421280
+   u_lane3/clk slew_max_rise=165.143494
+
+The arms' wire is the triple-width rule's (0.096 um on M6 and M7), which alone would give a few tens of
+ps. The routed net, read from the DEF, is not the planned H. The centre buffer stands at (108.3, 134.0)
+um, level with the middle of the four lane pins, but the north trunk holds the M7 column above it (x =
+108.18 um, up to y = 132.8 um, with its double spacing). The router therefore left the buffer's output on
+M3 for 17 um, down to y = 116.9 um, and ran the arms' M6 cross-bar at y = 113.9 um instead of 134 um. The
+thin M3 segment lies in series with all four lanes' load, and the cross-bar off the middle makes the
+north legs 40 um longer than the south ones, so the north pins are 10 to 14 ps slower in edge.
+
+Not done: routing the H by script (the cross-bar on M6 at the centre buffer's height, the legs on M7, a
+via stack at each end) so that the router never chooses its shape. The sign-off of neither level sees
+this edge, since the top times the lanes' Liberty pins and the lane's constraints drive ``clk`` with a
+BUFx4.

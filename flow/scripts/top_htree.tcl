@@ -201,17 +201,22 @@ proc htree_delay {name master_name x y pin} {
 
 estimate_parasitics -placement
 report_tap "before the tap delay"
+# Buffers go on one side only, chosen by the first gap, and stop within half a step (a BUFx4 on the
+# tap is about 24 ps, a BUFx12 on the trunk about 20). A window narrower than the step made top-u
+# alternate between the sides and keep two trunk buffers, about 40 ps of insertion that balanced
+# nothing (runs/clock_trees.rst).
 set top_driver [$tap_driver findITerm Y]
 set centre_input [$centre findITerm A]
 set top_delays 0
 set trunk_delays 0
+set side [expr {[lane_arrival slow] > [mean_clock_arrival clk slow] ? "tap" : "trunk"}]
 while {1} {
   set gap [expr {[lane_arrival slow] - [mean_clock_arrival clk slow]}]
-  if {abs($gap) <= 8.0} break
+  if {$side eq "tap" && $gap <= 12.0 || $side eq "trunk" && $gap >= -10.0} break
   if {$top_delays + $trunk_delays >= 24} {
     utl::error FLW 935 "the clock arrivals are still [format %.1f $gap] ps apart after 24 delay buffers"
   }
-  if {$gap > 0} {
+  if {$side eq "tap"} {
     incr top_delays
     set buffer [htree_delay htree_top_delay_$top_delays BUFx4_ASAP7_75t_L \
       [expr {$centre_x - (2 + $top_delays) * $microns}] $root_y $top_driver]
