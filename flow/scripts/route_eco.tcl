@@ -66,6 +66,34 @@ if {$htree} {
   read_lane_latency
 }
 
+# Nets that a repair creates have no parasitics in the extracted set, so a new buffer looked
+# unloaded to the repairs after it. In top-u, repair_design put a BUFx2 on a 184 um net, setup repair
+# saw its path at -1.7 ps, and once routed it drove 31 fF and the path read -51.4 ps
+# (runs/lane_eco.rst). Each new net gets the wire capacitance of its bounding box at the
+# platform's signal value, 0.173 fF/um, and setup repair only resizes, so that every net it judges
+# has a load.
+proc annotate_new_nets {block} {
+  set microns [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $::extracted_nets [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $microns}]
+    set_load [expr {0.173 * $length}] [sta::find_net [$net getName]]
+    incr count
+  }
+  puts "route_eco: wire load set on $count new nets"
+}
+
 set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} { extract }
@@ -87,11 +115,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -start_incremental
   if {$htree} { htree_rebalance }
+  source [file join $::eco_scripts gate_skew.tcl]
+  set rerouted_clocks [delay_early_gates $block -20.0 24]
 
   # Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets
   # come out a little different from the ones the repair saw.
+  set ::extracted_nets [dict create]
+  foreach net [$block getNets] { dict set ::extracted_nets [$net getName] 1 }
   repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
+  annotate_new_nets $block
+  # The hold cells stay as they are during setup repair. In lane-v it swapped the delay cells on
+  # the descriptor inputs to a faster threshold for its 10 ps margin, which took hold there from +0.4
+  # to -23.6 ps, and hold repair could not add the delay back within the setup margin.
+  set hold_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] || [regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      lappend hold_cells [$inst getName]
+    }
+  }
+  if {[llength $hold_cells]} { set_dont_touch [get_cells $hold_cells] }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning
+  if {[llength $hold_cells]} { unset_dont_touch [get_cells $hold_cells] }
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set_dont_use [get_lib_cells HB*]
@@ -131,7 +176,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set wires 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getSigType] eq "CLOCK" && ![string match htree_* [$net getName]]} continue
+    if {[$net getSigType] eq "CLOCK" && ![string match htree_* [$net getName]] && [$net getName] ni $rerouted_clocks} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

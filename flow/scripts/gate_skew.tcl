@@ -1,0 +1,132 @@
+# Delay on the clock input of a gated branch whose registers capture too early, read on extracted
+# wires. The routed lane's gated branches come out up to 34 ps apart at SS where the tree stage saw 19
+# (lane-v), and its worst setup paths run from the late stage-5 branch into the early record FIFO
+# entries (runs/lane_eco.rst). The tree builder cannot see the routed clock wires, so the ECO stage
+# moves whole branches, one buffer at a time, while that improves the worse of the branch's capture
+# and launch slack and leaves its hold slack above the margin.
+
+proc branch_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+      lappend registers $inst
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend registers {*}[branch_registers [$out getNet]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# {capture setup, launch setup, hold} of a branch's registers, in ps
+proc branch_slacks {registers} {
+  set capture 1e9
+  set launch 1e9
+  set hold 1e9
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name ni {D SI Q QN}} continue
+      set pin [sta::find_pin "[$inst getName]/$name"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      if {$name eq "D"} {
+        set capture [expr {min($capture, [get_property $pin slack_max])}]
+      }
+      if {$name in {D SI}} {
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+      if {$name in {Q QN}} {
+        set launch [expr {min($launch, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  return [list $capture $launch $hold]
+}
+
+# clock wire capacitance of a net's bounding box, for nets whose extracted parasitics a change dropped
+proc gate_net_load {net} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $microns}]
+  set_load [expr {0.145 * $length}] [sta::find_net [$net getName]]
+}
+
+# The buffer goes after the gate, so that the net into the gate keeps its extracted parasitics and
+# the gate's enable check stays as it was.
+proc gate_delay_insert {block gate index} {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  set name eco_gate_delay_$index
+  set inner [odb::dbNet_create $block ${name}_net]
+  $inner setSigType CLOCK
+  $output disconnect
+  $output connect $inner
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set box [$gate getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setOrient [$gate getOrient]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  gate_net_load $inner
+  gate_net_load $net
+  return [list $buffer $net $inner]
+}
+
+# Removing a trial buffer does not bring back the extracted parasitics of the nets that it touched,
+# so the count of buffers for each gate is chosen from the slacks read before any change, with the
+# step of one BUFx4 as measured on lane-v (about 20 ps at SS and up to 15 ps at FF). Returns the clock
+# nets whose pins changed, which the ECO's detailed route must route again.
+proc delay_early_gates {block hold_floor limit} {
+  set step_slow 20.0
+  set step_fast 15.0
+  set plan {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    lassign [branch_slacks $registers] capture launch hold
+    set count 0
+    while {$count < 3 && $capture + $count * $step_slow < 0.0} {
+      set next [expr {$count + 1}]
+      set now [expr {min($capture + $count * $step_slow, $launch - $count * $step_slow)}]
+      set then [expr {min($capture + $next * $step_slow, $launch - $next * $step_slow)}]
+      if {$then <= $now || $hold - $next * $step_fast < $hold_floor} break
+      set count $next
+    }
+    if {$count} { lappend plan [list $gate $registers $count $capture $launch $hold] }
+  }
+
+  set changed {}
+  set index 0
+  foreach item $plan {
+    lassign $item gate registers count capture launch hold
+    for {set buffer 0} {$buffer < $count && $index < $limit} {incr buffer} {
+      set inserted [gate_delay_insert $block $gate [incr index]]
+      lappend changed [[lindex $inserted 1] getName] [[lindex $inserted 2] getName]
+    }
+  }
+  foreach item $plan {
+    lassign $item gate registers count capture launch hold
+    lassign [branch_slacks $registers] new_capture new_launch new_hold
+    puts [format "gate_skew: %s, %d buffers: capture %.1f to %.1f ps, launch %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      [$gate getName] $count $capture $new_capture $launch $new_launch $hold $new_hold]
+  }
+  puts "gate_skew: $index delay buffers after clock gates"
+  return [lsort -unique $changed]
+}
