@@ -49,9 +49,8 @@ proc branch_slacks {registers} {
   return [list $capture $launch $hold]
 }
 
-# clock wire capacitance of a net's bounding box, for nets whose extracted parasitics a change dropped
-proc gate_net_load {net} {
-  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+# half-perimeter of a net's pins, in um
+proc net_box_length {net} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -59,10 +58,16 @@ proc gate_net_load {net} {
     lappend xs $x
     lappend ys $y
   }
+  if {[llength $xs] < 2} { return 0.0 }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $microns}]
-  set_load [expr {0.145 * $length}] [sta::find_net [$net getName]]
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $microns}]
+}
+
+# clock wire capacitance for nets whose extracted parasitics a change dropped
+proc gate_net_load {net} {
+  set_load [expr {0.145 * [net_box_length $net]}] [sta::find_net [$net getName]]
 }
 
 # The buffer goes after the gate, so that the net into the gate keeps its extracted parasitics and

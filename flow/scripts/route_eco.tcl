@@ -13,6 +13,7 @@ set reports $::env(REPORTS_DIR)
 set_dont_use $::env(DONT_USE_CELLS)
 write_db $::env(RESULTS_DIR)/6_1_fill_routed.odb
 set ::eco_scripts [file dirname [file normalize [info script]]]
+source [file join $::eco_scripts gate_skew.tcl]
 
 # Extraction drops the detailed router's patch shapes from the wires, and the router then finds
 # broken nets on its next pass and crashes (checkConnectivity). So each extraction runs in a child
@@ -73,22 +74,11 @@ if {$htree} {
 # platform's signal value, 0.173 fF/um, and setup repair only resizes, so that every net it judges
 # has a load.
 proc annotate_new_nets {block} {
-  set microns [$block getDbUnitsPerMicron]
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $::extracted_nets [$net getName]]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] - x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs] < 2} continue
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $microns}]
-    set_load [expr {0.173 * $length}] [sta::find_net [$net getName]]
+    if {[llength [$net getITerms]] < 2} continue
+    set_load [expr {0.173 * [net_box_length $net]}] [sta::find_net [$net getName]]
     incr count
   }
   puts "route_eco: wire load set on $count new nets"
@@ -115,7 +105,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -start_incremental
   if {$htree} { htree_rebalance }
-  source [file join $::eco_scripts gate_skew.tcl]
   set rerouted_clocks [delay_early_gates $block -20.0 24]
 
   # Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets
