@@ -1,6 +1,9 @@
 # Leaf buffers of the gated branches stood up to 23 um from the registers that they drive, and those
 # leaves broke the 60 ps clock slew limit at the typical corner (runs/clock_trees.rst). Each buffer
 # that drives only register clock pins is moved to the centre of its registers before legalisation.
+# The tree builder's dummy loads (an inverter with its output open) move with the buffer. One of them
+# kept its net from counting as a leaf in lane-w, and that BUFx12 stayed in the channel east of the
+# header SRAM while its 16 registers stood west of it, at up to 99 ps of slew at TT.
 proc centre_clock_leaves {block} {
   set moved 0
   foreach net [$block getNets] {
@@ -8,12 +11,17 @@ proc centre_clock_leaves {block} {
     set driver ""
     set xs {}
     set ys {}
+    set dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $inst
+        continue
+      }
+      if {[string match INV* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend dummies $inst
         continue
       }
       if {[$master isBlock] || ![string match DFF* [$master getName]] && ![string match SDF* [$master getName]]} {
@@ -34,6 +42,10 @@ proc centre_clock_leaves {block} {
     set height [[$driver getMaster] getHeight]
     $driver setLocation [expr {[lindex $xs $middle] - $width / 2}] [expr {[lindex $ys $middle] - $height / 2}]
     $driver setPlacementStatus PLACED
+    foreach dummy $dummies {
+      $dummy setLocation [expr {[lindex $xs $middle] + $width / 2}] [expr {[lindex $ys $middle] - $height / 2}]
+      $dummy setPlacementStatus PLACED
+    }
     incr moved
   }
   puts "clock_leaves: $moved leaf buffers moved to the median of their registers"

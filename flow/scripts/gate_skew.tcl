@@ -1,6 +1,6 @@
 # Delay on the clock input of a gated branch whose registers capture too early, read on extracted
 # wires. The routed lane's gated branches come out up to 34 ps apart at SS where the tree stage saw 19
-# (lane-v), and its worst setup paths run from the late stage-5 branch into the early record FIFO
+# (lane-v2), and its worst setup paths run from the late stage-5 branch into the early record FIFO
 # entries (runs/lane_eco.rst). The tree builder cannot see the routed clock wires, so the ECO stage
 # moves whole branches, one buffer at a time, while that improves the worse of the branch's capture
 # and launch slack and leaves its hold slack above the margin.
@@ -95,7 +95,7 @@ proc gate_delay_insert {block gate index} {
 
 # Removing a trial buffer does not bring back the extracted parasitics of the nets that it touched,
 # so the count of buffers for each gate is chosen from the slacks read before any change, with the
-# step of one BUFx4 as measured on lane-v (about 20 ps at SS and up to 15 ps at FF). Returns the clock
+# step of one BUFx4 as measured on lane-v2 (about 20 ps at SS and up to 15 ps at FF). Returns the clock
 # nets whose pins changed, which the ECO's detailed route must route again.
 proc delay_early_gates {block hold_floor limit} {
   set step_slow 20.0

@@ -106,6 +106,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   if {$htree} { htree_rebalance }
   set rerouted_clocks [delay_early_gates $block -20.0 24]
+  # The gate delays move the mean clock arrival, and with it the register that the port budgets
+  # count from: in lane-w the slow corner's mean went from 256.0 to 270.5 ps, and the repairs that
+  # followed worked to the old register.
+  if {[llength $rerouted_clocks]} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_false_path -from [get_ports scan_en]
+  }
 
   # Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets
   # come out a little different from the ones the repair saw.
@@ -113,7 +121,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach net [$block getNets] { dict set ::extracted_nets [$net getName] 1 }
   repair_design -slew_margin 15 -cap_margin 15
   annotate_new_nets $block
-  # The hold cells stay as they are during setup repair. In lane-v it swapped the delay cells on
+  # The hold cells stay as they are during setup repair. In lane-v2 it swapped the delay cells on
   # the descriptor inputs to a faster threshold for its 10 ps margin, which took hold there from +0.4
   # to -23.6 ps, and hold repair could not add the delay back within the setup margin.
   set hold_cells {}
