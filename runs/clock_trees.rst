@@ -292,7 +292,7 @@ have saved.
 
 The tree stage's loop now chooses its side from the first gap and adds buffers on that side only, until
 the gap is within half a step (12 ps on the tap, 10 ps on the trunk). It has not run on a routed top yet
-(``top-v`` is the first).
+(``top-v2`` is the first).
 
 The H-tree's arms as routed
 ===========================

@@ -136,5 +136,151 @@ Attempts
    last. It was stopped by hand in its seventeenth pass, for lack of time, so ``lane-u`` has no final
    database and no sign-off. ``lane-s`` had converged to 0 in 17 passes with the same stage.
 
+9. ``lane-v2``, the lane rebuilt from the floorplan of ``lane-u`` with three changes.
+
+   Where the routing markers lie. The 44 markers left by the detailed route of ``lane-u`` all lie in x =
+   26 to 35 um and y = 3 to 16 um, below the middle context SRAM (``u_ctx_load``), and the global
+   router's one gcell of overflow in the first attempt of ``lane-u`` was there too (x = 33.6 um, y =
+   10.3 um, horizontal, 18 wires on 17 tracks, among them ``old_context`` and ``stage5_context`` bits).
+   The placement now holds the cells below that SRAM, from its left halo to its right halo and up to
+   its lower edge, to at most 60% of the placer's target with a placement blockage of partial density,
+   which is removed after global placement. In 4 um bins from x = 24 to 36 um and y = 0 to 16 um, the
+   placed cells of ``lane-v2`` cover 14 to 35% of the area, against 34 to 59% in ``lane-u``.
+
+   What the ECO's repairs see. The ECO reads the extracted parasitics and then repairs. Every net
+   that a repair creates has no parasitics, and OpenSTA then takes its wire as empty. On the routed
+   ``lane-u``, after ``repair_design`` of the ECO:
+
+   ::
+
+      Net u_compress/net4766
+       Pin capacitance: 1.13-1.67
+       Wire capacitance: 0.00
+      Driver pins
+       u_compress/wire4767/Y output (BUFx2_ASAP7_75t_L) (41, 33)
+      Load pins
+       u_compress/_2373_/B1 input (AO32x1_ASAP7_75t_SL) 0.27-0.44 (75, 23)
+
+   In ``top-u`` the same happened on its worst path: the ECO's ``repair_design`` put
+   ``u_cfg/wire21596`` (BUFx2) on the 184 um net from ``u_cfg/ctx_clear_all`` across the band, the
+   setup repair then read that path at -1.7 ps, and once routed the buffer drove 31 fF with 207 ps of
+   slew and the path read -51.4 ps. The ECO now gives every new net the wire capacitance of its
+   bounding box at the platform's signal value (0.173 fF/um), which put 8.56 fF on the net above, and
+   the setup repair only resizes (it had inserted no buffer in any earlier ECO), so that each net that it
+   judges has a load.
+
+   The clock gates. The placer had left ``u_merge/g_input[1].u_gate`` of the top 24.7 um from the one
+   buffer that it drives, which was the top's clock slew miss. The tree stages of both levels now move
+   every clock gate to the median of its loads before legalisation.
+
+   Clock skew inside the gated branches. On the routed ``lane-u`` before its ECO (extracted, SS), the
+   registers' clock arrivals, grouped by the clock gate above them, are:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - branch
+        - registers
+        - mean
+        - earliest
+        - latest
+      * - ``u_rec_fifo`` entry and output gates (seven)
+        - 200 each
+        - 245.1 to 250.5 ps
+        - 239.8 ps
+        - 258.5 ps
+      * - ungated
+        - 564
+        - 247.1 ps
+        - 232.6 ps
+        - 283.0 ps
+      * - ``u_ctx_lookup/u_stage3_gate``
+        - 134
+        - 263.2 ps
+        - 258.2 ps
+        - 269.2 ps
+      * - ``u_ctx_lookup/u_stage6_gate``
+        - 186
+        - 273.3 ps
+        - 257.2 ps
+        - 298.3 ps
+      * - ``u_compress/u_stage5_gate``
+        - 269
+        - 277.0 ps
+        - 254.0 ps
+        - 308.1 ps
+      * - ``u_ctx_lookup/u_stage4_gate``
+        - 139
+        - 277.6 ps
+        - 266.6 ps
+        - 285.3 ps
+
+   The widest spread is inside the stage-5 branch. Its level-2 buffer
+   ``clkbuf_2_1__f_u_compress/stage5_clock`` stands in the channel east of the header SRAM (20.3, 36.2
+   um) and drives leaf buffers on both sides of that SRAM. The six leaves west of it (x = 4 to 6 um) see
+   their input at 258.6 to 261.5 ps and drive their registers at 302.9 to 306.8 ps, against 235.3 to
+   239.5 ps and 268.2 to 274.0 ps for the four beside the buffer. The SRAM blocks M1 to M4 and the lane has no horizontal
+   layer above it, so the routed clock wire goes round below the SRAM, which the tree builder's estimate
+   on placed wires does not see. This is not fixed.
+
+   Results. Global route ended without overflow, at -6.5 ps of setup and +2.4 ps of hold with 173 hold
+   buffers (``lane-u``: -43.1 ps, +6.0 ps, 6 buffers). The detailed route took 32 minutes and ended at 2
+   markers after 24 passes (``lane-u``: 44 markers, 1 h 42), both at one pin of ``u_ctx_load``
+   (``stage5_context[96]``, M4 spacing and end of line against the SRAM's own shapes). Extracted before
+   the ECO, setup was -43.7 ps (TNS -2,555.5 ps) and hold +0.4 ps (``lane-u``: -132.0 ps, -4,495.1 ps,
+   -9.9 ps). The worst path ran from the stage-5 branch into the record FIFO:
+
+   ::
+
+      u_compress/stage5_difference[38]$_DFF_P_/CLK   286.4 (clock network delay)
+      u_compress/fanout2808/Y (BUFx2_ASAP7_75t_SL)    16 loads, 76.9 ps slew
+      u_rec_fifo/g_entry[1].entry[147]$_DFF_P_/CLK   217.2 (clock network delay)
+      slack (VIOLATED)                                -43.7
+
+   The first ECO run repaired setup to -24.5 ps, and its hold repair then stopped at -21.8 ps on the
+   descriptor inputs (``u_lane_in/stage2_data``), where hold had been +0.4 ps before. Read on the routed
+   database, such an input path has little room: ``desc_data[17]`` reaches ``stage2_data[17]`` through
+   a delay cell (``HB4xp67``, 132.7 ps at SS, 52.8 ps at FF), with +4.3 ps of setup at SS and +19.3 ps of
+   hold at FF, because its register is clocked 20.1 ps before the reference register at SS and 37.9 ps
+   after it at FF. The setup repair, for its 10 ps margin, had swapped such delay cells to a faster
+   threshold voltage. The run was stopped in its first routing pass; the ECO now holds every hold cell
+   (delay cells and the ``hold`` buffers) fixed during setup repair. The second run repaired setup to
+   -24.5 ps and hold to +11.1 ps with 178 buffers, and was stopped by hand after two routing passes
+   (6,213 and 728 markers) to leave memory for the top's detailed route, which stood at 27.6 GB with the
+   two lane ECOs at 7.7 and 7.4 GB of 47 GB.
+
+10. ``lane-w``, the ECO of ``lane-v2`` run again from its routed database, with delay after the clock
+    gates of early branches (``flow/scripts/gate_skew.tcl``). The extracted skew of ``lane-v2``
+    between its branches was up to 34 ps at SS (the tree stage's estimate: 19 ps), and the worst setup
+    paths ended in the record FIFO's early entries. For each clock gate whose registers miss setup as
+    captures, the stage counts BUFx4 buffers (about 20 ps each at SS and up to 15 ps at FF) while the
+    worse of the branch's capture and launch slack improves and its hold stays above -20 ps, for the
+    hold repair that follows. It placed nine buffers on seven record FIFO gates:
+
+    ::
+
+       gate_skew: u_rec_fifo/g_entry\[1\].u_gate/u_icg, 2 buffers: capture -43.7 to -3.2 ps, launch 205.3 to 161.3 ps, hold 12.2 to -2.4 ps
+       gate_skew: u_rec_fifo/g_entry\[3\].u_gate/u_icg, 2 buffers: capture -38.2 to 1.3 ps, launch 662.1 to 637.8 ps, hold 11.3 to -5.3 ps
+       gate_skew: u_rec_fifo/u_output_gate/u_icg, 1 buffers: capture -33.5 to -15.0 ps, launch 103.4 to 84.1 ps, hold 5.8 to -0.3 ps
+       gate_skew: 9 delay buffers after clock gates
+
+    The setup repair then resized 220 cells and left -24.7 ps at ``u_compress/stage5_difference[56]``,
+    a path inside stage 5's own logic that the record FIFO's delay does not reach; hold repair inserted
+    171 buffers to +11.1 ps. The ECO's detailed route reached 0 markers after 11 passes. Extracted after
+    the ECO: setup -21.2 ps (TNS -46.1 ps), hold +3.7 ps. The route did not lose what the repair had
+    gained, as the ECO of ``top-u`` had (-1.7 ps repaired, -51.4 ps routed).
+
+    Sign-off (runs/signoff_lane_w.txt) passes hold at every corner, data slew, port-register skew, DRC,
+    LVS, routing and IR drop, and fails two items. Setup at SS is -24.5 ps on 102 endpoints, all on the
+    descriptor inputs into ``u_lane_in/stage2_data``: the gate delays moved the clock of 1,400 of the
+    lane's 2,692 registers later, the mean arrival at SS went from 256.0 to 270.5 ps, and the register
+    that the input budgets count from moved with it, while the ECO's repairs still worked to the one
+    chosen before the delays. The ECO now reads the constraints again after the gate delays. Clock slew
+    is 99.1 ps at TT on 16 pins (``u_ctx_lookup/stage6_context``): the last buffer of that branch, a
+    BUFx12, stands with one of the tree builder's dummy loads (an INVx6 with its output open) in the
+    channel east of the header SRAM, at (21.5, 38.3) um, while its 16 registers stand west of the SRAM
+    (x = 1 to 7 um). The dummy load kept the net from counting as a leaf, so the leaf centring of the
+    tree stage left the buffer where it was. It now moves dummy loads with their buffer.
+
 The stage keeps the clock nets' wires, repairs slew and capacitance with a 15% margin, setup with a
 10 ps margin and hold with a 12 ps margin (``ECO_HOLD_MARGIN``), and runs one round at each level.

@@ -9,6 +9,9 @@ not judged; after it, wires are estimated from placement or global route as the 
 detailed router's own count of markers after its last pass. Rows of the top after ``trial-top-place``
 use the lane's views from its global route.
 
+``lane-v2`` and ``top-v2`` are called ``lane-v`` and ``top-v`` in the messages of commits 47da96d to
+f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
+
 .. list-table::
    :header-rows: 1
 
@@ -273,6 +276,29 @@ use the lane's views from its global route.
      - 0 after 7 passes (24,349 after the first); ECO route 0 after 7 passes (26,413)
      - tree: top registers 479.0 ps, lanes 466.2 ps at SS, 275.9 and 297.7 ps at FF (extracted, before the
        ECO); 3 delay buffers on the tap and 2 on the trunk from the tree stage, none added by the ECO
+   * - ``lane-v2``
+     - RTL of 5f845a9, flow of 199f7c8; ECO stage of f8e75a7 without the gate delays
+     - ECO stage twice: the first stopped in its route once its setup repair was found to have swapped
+       the inputs' hold cells; the second stopped by hand after two route passes to free memory for
+       ``top-v2``; no final database
+     - -6.5 ps at global route; -43.7 ps routed before the ECO (``u_compress/stage5_difference`` to
+       ``u_rec_fifo``); -24.5 ps after the ECO's repair (estimate)
+     - -2,555.5 ps routed before the ECO
+     - +2.4 ps at global route with 173 hold buffers; +0.4 ps routed before the ECO; +11.1 ps after the
+       second ECO's hold repair (estimate)
+     - 0 (global)
+     - 2 after 24 passes in 32 minutes (5,916 after the first), at one SRAM pin
+     - cells below the middle SRAM 14 to 35% dense (``lane-u``: 34 to 59%)
+   * - ``lane-w``
+     - the routed database of ``lane-v2``, ECO stage of f8e75a7 (gate delays, new nets loaded, hold cells
+       held)
+     - GDS, views and sign-off without the bench groups' reruns (runs/signoff_lane_w.txt)
+     - -21.2 ps after the ECO (flow); -24.5 ps at sign-off (SS), 102 endpoints, on the descriptor inputs
+     - -46.1 ps after the ECO (flow); -810 ps at sign-off
+     - +3.7 ps after the ECO (flow); hold passes at sign-off at every corner
+     - 0 (global)
+     - 0 after 11 passes of the ECO route (6,458 after the first); DRC and LVS pass
+     - design area 2,764 um2 with the SRAMs, 57%; 9 gate delay buffers, 171 ECO hold buffers
 
 Records of the runs that decided something:
 
