@@ -294,6 +294,28 @@ The tree stage's loop now chooses its side from the first gap and adds buffers o
 the gap is within half a step (12 ps on the tap, 10 ps on the trunk). It has not run on a routed top yet
 (``top-v2`` is the first).
 
+``top-v2``, placed and given its tree on the global-route views of ``lane-v2``, stopped the loop after
+two buffers on the tap and none on the trunk:
+
+::
+
+   htree: before the tap delay, slow corner: top registers 408.0 ps, lane registers 452.6 ps
+   htree: with 2 delay buffers on the top's tap and 0 on the trunk, slow corner: top registers 456.3 ps, lane registers 452.6 ps
+   htree: with 2 delay buffers on the top's tap and 0 on the trunk, fast corner: top registers 264.2 ps, lane registers 295.3 ps
+
+Its ECO stage read the routed views of ``lane-w`` and added two more:
+
+::
+
+   htree: round 1, extracted, slow corner: top registers 453.0 ps, lane registers 471.3 ps
+   htree: round 1, extracted, fast corner: top registers 260.7 ps, lane registers 314.6 ps
+   htree: ECO, lanes -1.3 ps after the top's registers at the slow corner
+   htree: ECO, lanes 40.5 ps after the top's registers at the fast corner
+   htree: ECO, 2 delay buffers added on the top's tap
+
+The lanes stay 40 ps later than the top's registers at FF once SS is balanced, since the arms' wire
+delay does not scale with the corner and the tap buffers' delay does.
+
 The H-tree's arms as routed
 ===========================
 

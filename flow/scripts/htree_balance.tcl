@@ -121,6 +121,12 @@ proc htree_rebalance {} {
     $buffer setSourceType TIMING
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $tap_net
+    # The tap net loses its extracted parasitics when its driver changes, and without a load the top's
+    # tree read 28 ps early: in the first ECO of top-v2 one buffer seemed to add nothing, and once
+    # routed the top's registers came 41 ps after the lanes at SS. gate_net_load (gate_skew.tcl, read
+    # by the ECO stage) gives both nets their wire.
+    gate_net_load $inner
+    gate_net_load $tap_net
     incr added
     puts "htree: ECO, $name added after [$previous getName]"
   }
