@@ -159,3 +159,34 @@ proc gates_to_loads {block} {
   }
   puts "clock_leaves: $moved clock gates moved to the median of their loads"
 }
+
+# A register whose data input is a tie cell has no pull in placement but its scan chain and the
+# ideal clock, and can land far from the leaf that the tree builder gives it: in top-v2,
+# u_merge/g_input[1].data[0] (TIEHI on D) stood 97 um west of its leaf buffer and its six
+# siblings, and its clock pin reached 131.6 ps of slew against 60 (runs/clock_trees.rst). Each
+# such register, with its tie cell, moves to its leaf buffer before legalisation; the scan chains
+# are stitched again by location afterwards.
+proc pull_tied_registers {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set data [$inst findITerm D]
+    set clock [$inst findITerm CLK]
+    if {$data eq "NULL" || $clock eq "NULL" || [$data getNet] eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set tie [net_driver [$data getNet]]
+    if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} continue
+    set leaf [net_driver [$clock getNet]]
+    if {$leaf eq ""} continue
+    set box [$leaf getBBox]
+    set register_box [$inst getBBox]
+    if {abs([$box xMin] - [$register_box xMin]) + abs([$box yMin] - [$register_box yMin]) < 10 * [$block getDbUnitsPerMicron]} continue
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+    if {[llength [[$data getNet] getITerms]] == 2} {
+      $tie setLocation [$box xMax] [$box yMin]
+      $tie setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  puts "clock_leaves: $moved registers with a tied data input moved to their leaf buffer"
+}

@@ -26,6 +26,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels 
 attach_sram_clocks $block $sram_pins
 source [file join [file dirname [info script]] clock_leaves.tcl]
 hang_stray_sinks $block
+pull_tied_registers $block
 centre_clock_leaves $block
 gates_to_loads $block
 

@@ -34,6 +34,7 @@ source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] top_htree.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 hang_stray_sinks $block
+pull_tied_registers $block
 centre_clock_leaves $block
 gates_to_loads $block
 detailed_placement
