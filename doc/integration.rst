@@ -157,23 +157,25 @@ Lane port budgets
 -----------------
 
 Each lane's constraints give its ports a budget outside the lane, counted from the lane's mean clock
-arrival like the block's own. Flat timing of both routed levels (runs ``top-s`` and ``lane-s``) reads
+arrival like the block's own. Flat timing of both routed levels (runs ``top-v2`` and ``lane-w``) reads
 how much of each budget the top uses in all four placed copies. The table gives the worst margin over
 the four lanes, at SS and at FF.
 
 =============================================  ==========  ================  ================
 lane ports                                     budget      margin at SS      margin at FF
 =============================================  ==========  ================  ================
-``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +53.0 ps          +359.9 ps
-``desc_ready``, ``rec_*`` outputs              600 ps      +104.1 ps         +282.8 ps
-``scan_in`` inputs                             550 ps      -130.4 ps         +2.2 ps
-``scan_out`` outputs                           550 ps      -120.8 ps         -76.2 ps
+``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +13.3 ps          +307.7 ps
+``desc_ready``, ``rec_*`` outputs              600 ps      +234.3 ps         +347.8 ps
+``scan_in`` inputs                             550 ps      -137.7 ps         -41.1 ps
+``scan_out`` outputs                           550 ps      -65.1 ps          -23.7 ps
 =============================================  ==========  ================  ================
 
 The functional budgets hold in every copy at both corners. The scan budgets are timed at the 1 ns
-functional period and fail there, in ``u_lane2`` and ``u_lane3`` the most, where the top's scan wires
-are longest. The top's sign-off in its shift mode (10 ns) meets setup and hold on these paths with
-the lane's views.
+functional period and fail there, in ``u_lane1`` and ``u_lane3`` the most. The top's sign-off in its
+shift mode (10 ns) meets setup and hold on these paths with the lane's views. The margins count the
+top's side only: flat timing also finds -101.0 ps at SS inside ``u_lane3``, where the lane's hold cell at
+a descriptor pin takes 401.9 ps, against about 100 ps for such a cell in the lane's own timing
+(runs/flat_timing.txt).
 
 The views are timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. A stronger
 load must be buffered outside the block.

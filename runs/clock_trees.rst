@@ -303,15 +303,37 @@ two buffers on the tap and none on the trunk:
    htree: with 2 delay buffers on the top's tap and 0 on the trunk, slow corner: top registers 456.3 ps, lane registers 452.6 ps
    htree: with 2 delay buffers on the top's tap and 0 on the trunk, fast corner: top registers 264.2 ps, lane registers 295.3 ps
 
-Its ECO stage read the routed views of ``lane-w`` and added two more:
+Its first ECO stage read the routed views of ``lane-w`` and added two more:
 
 ::
 
    htree: round 1, extracted, slow corner: top registers 453.0 ps, lane registers 471.3 ps
    htree: round 1, extracted, fast corner: top registers 260.7 ps, lane registers 314.6 ps
+   htree: ECO, lanes 18.3 ps after the top's registers at the slow corner
+   htree: ECO, htree_top_delay_3 added after htree_top_delay_2
+   htree: ECO, lanes 22.7 ps after the top's registers at the slow corner
+   htree: ECO, htree_top_delay_4 added after htree_top_delay_3
    htree: ECO, lanes -1.3 ps after the top's registers at the slow corner
    htree: ECO, lanes 40.5 ps after the top's registers at the fast corner
-   htree: ECO, 2 delay buffers added on the top's tap
+   ...
+   htree: after the ECO, extracted, slow corner: top registers 511.0 ps, lane registers 469.9 ps
+   htree: after the ECO, extracted, fast corner: top registers 294.2 ps, lane registers 313.6 ps
+
+The first buffer moved the gap the wrong way. When its driver changes, the tap net loses its extracted
+parasitics, and the top's tree then reads about 28 ps early, so the loop added a buffer too many, and
+once routed the top's registers came 41 ps after the lanes at SS. Setup went from +10.1 ps after the
+repair to -27.8 ps after the route, and hold from +5.3 ps to -23.4 ps. That run then stopped with a Tcl
+error after its extraction, before it wrote its database, because ``route_eco.tcl`` had been edited
+while the run was reading it; its figures stand only in its log. The loop now gives the tap net and
+the new net their wire load after each buffer, and the second run added one buffer:
+
+::
+
+   htree: ECO, lanes 18.3 ps after the top's registers at the slow corner
+   htree: ECO, htree_top_delay_3 added after htree_top_delay_2
+   htree: ECO, lanes -0.8 ps after the top's registers at the slow corner
+   htree: ECO, lanes 44.1 ps after the top's registers at the fast corner
+   htree: ECO, 1 delay buffers added on the top's tap
 
 The lanes stay 40 ps later than the top's registers at FF once SS is balanced, since the arms' wire
 delay does not scale with the corner and the tap buffers' delay does.
@@ -344,3 +366,22 @@ Not done: routing the H by script (the cross-bar on M6 at the centre buffer's he
 via stack at each end) so that the router never chooses its shape. The sign-off of neither level sees
 this edge, since the top times the lanes' Liberty pins and the lane's constraints drive ``clk`` with a
 BUFx4.
+
+Clock slew at the top and the tap spread in ``top-v2``
+=======================================================
+
+The top's clock slew miss of ``top-u`` (171.1 ps at TT) was read as the unbuffered net of the clock
+gate ``u_merge/g_input[1].u_gate``, which stood 24.7 um from the one buffer it drives. ``top-v2`` has
+that gate beside its buffer, and the miss is still at the same register pin, at 131.6 ps. The register,
+``u_merge/g_input[1].data[0]``, has a TIEHI cell on its data input and stands at x = 70.5 um, 97 um west
+of its leaf buffer (x = 167.2 um) and its six siblings (x = 152.9 to 169.3 um). With its data input
+tied, nothing but its scan chain and the ideal clock placed it. The tree stages now move each register
+with a tied data input, and its tie cell, to its leaf buffer before legalisation; run on the tree of
+``top-v2`` this moves three registers. No tree has been built with it yet.
+
+The clock report on ``top-v2`` with ``lane-w`` (runs/clock_report.txt) reads the four lane pins at 189.5,
+170.8, 196.2 and 175.7 ps at SS, a spread of 25.4 ps against 20 (``top-s``: 9.4 ps). The west lanes come
+14 to 25 ps after the east ones. The arms' shape is the router's (see above), and it has not been read
+on ``top-v2``. Skew across both levels is 123.3 ps at SS and 100.1 ps at FF (``top-s``: 193.7 and 180.1
+ps), insertion 535.7 and 355.6 ps, and cross-boundary hold passes in both directions at both corners
+(worst +19.2 ps, lane 3 to the top, at SS).

@@ -282,5 +282,37 @@ Attempts
     (x = 1 to 7 um). The dummy load kept the net from counting as a leaf, so the leaf centring of the
     tree stage left the buffer where it was. It now moves dummy loads with their buffer.
 
+11. ``lane-x``, rebuilt from the placement of ``lane-v2`` with the leaf centring that moves dummy loads
+    (195 leaf buffers moved, against 112 in ``lane-v2``) and the ECO that reads the constraints again
+    after its gate delays. Global route ended at -13.2 ps of setup and -3.6 ps of hold with 8 hold
+    buffers; the detailed route reached 0 markers after 8 passes in 30 minutes. Extracted before the
+    ECO, setup was -43.1 ps (TNS -4,658.7 ps) on ``u_compress/stage5_difference``, hold -1.9 ps. The
+    ECO placed seven gate delay buffers on the record FIFO, its setup repair stopped at -40.3 ps on the
+    stage 4 to stage 5 path that ``lane-u`` had shown, hold repair reached +10.3 ps with 297 buffers,
+    and its route reached 0 markers after 7 passes. After the ECO: setup -38.2 ps (TNS -685.6 ps), hold
+    +9.2 ps. The same scripts gave the stage-5 path -21.2 ps in ``lane-w`` and -40 ps here, so the
+    placement and the tree decide it, and no change of this round reaches it. A partial sign-off
+    (slack, clocks, electrical, routing; runs/signoff_lane_x.txt) passes hold at every corner, clock slew
+    (the dummy loads now move with their buffer; ``lane-w`` had 16 pins at up to 99.1 ps), data slew and
+    routing, and finds setup at -38.2 ps on 72 endpoints, from ``u_ctx_lookup/stage4_bypass_newest`` to
+    ``u_compress/stage5_difference[61]``; the descriptor inputs are no longer among the worst.
+
+The top's ECO (``top-v2``)
+==========================
+
+``top-v2`` was built on the global-route views of ``lane-v2`` and given its ECO on the routed views of
+``lane-w``. Before the ECO it read -38.3 ps of setup (TNS -2,380.2 ps) and -1.0 ps of hold. The second
+ECO run (the first is described in runs/clock_trees.rst) added one tap delay buffer and four gate delay
+buffers, resized 109 cells for setup (+10.0 ps repaired), inserted 517 hold buffers (+10.1 ps), and
+routed to 0 markers in 6 passes. Extracted after the ECO, in the flow's own timing:
+
+::
+
+   route_eco: round1_before: worst slack max -38.3 tns max -2380.2 worst slack min -1.0
+   route_eco: after: worst slack max 7.8 tns max 0.0 worst slack min 6.8
+
+In ``top-u`` the same stage had gone from -1.7 ps repaired to -51.4 ps routed. Between the two runs the
+stage changed in the loads on new nets and on the tap net, the held hold cells and the gate delays.
+
 The stage keeps the clock nets' wires, repairs slew and capacitance with a 15% margin, setup with a
 10 ps margin and hold with a 12 ps margin (``ECO_HOLD_MARGIN``), and runs one round at each level.

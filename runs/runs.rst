@@ -292,13 +292,40 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
    * - ``lane-w``
      - the routed database of ``lane-v2``, ECO stage of f8e75a7 (gate delays, new nets loaded, hold cells
        held)
-     - GDS, views and sign-off without the bench groups' reruns (runs/signoff_lane_w.txt)
+     - GDS, views and full sign-off (runs/signoff_lane_w.txt): fails setup and clock slew
      - -21.2 ps after the ECO (flow); -24.5 ps at sign-off (SS), 102 endpoints, on the descriptor inputs
      - -46.1 ps after the ECO (flow); -810 ps at sign-off
      - +3.7 ps after the ECO (flow); hold passes at sign-off at every corner
      - 0 (global)
      - 0 after 11 passes of the ECO route (6,458 after the first); DRC and LVS pass
      - design area 2,764 um2 with the SRAMs, 57%; 9 gate delay buffers, 171 ECO hold buffers
+   * - ``lane-x``
+     - RTL of 5f845a9, flow of ea26e8f from the placement of ``lane-v2`` (dummy loads move with their
+       leaf buffer; constraints read again after the gate delays)
+     - GDS and views; partial sign-off (runs/signoff_lane_x.txt): clock slew, hold, data slew and routing
+       pass
+     - -13.2 ps at global route; -43.1 ps routed before the ECO; -38.2 ps at sign-off (SS), 72
+       endpoints, ``stage4_bypass_newest`` to ``stage5_difference``
+     - -4,658.7 ps routed before the ECO; -685.6 ps after it (flow); -658 ps at sign-off
+     - -3.6 ps at global route (8 hold buffers); +9.2 ps after the ECO (flow); hold passes at sign-off
+     - 0 (global)
+     - 0 after 8 passes (5,908 after the first); ECO route 0 after 7 passes
+     - 195 leaf buffers centred (``lane-v2``: 112); 7 gate delay buffers, 297 ECO hold buffers
+   * - ``top-v2``
+     - RTL of 1ddda2a, flow of 40f61a7 to routing on the global-route views of ``lane-v2``; ECO stage of
+       20d0a0a on the routed views of ``lane-w``
+     - GDS with the lanes of ``lane-w``, full sign-off (runs/signoff_top_v2.txt), flat timing and clock
+       report with ``lane-w``; a first ECO run was lost (runs/clock_trees.rst)
+     - -12.1 ps at global route (``u_ingress1/ready_q``); -38.3 ps routed before the ECO; +7.8 ps after
+       it (flow, read with estimated loads on the ECO's new nets); -27.7 ps at sign-off (SS), 4 endpoints
+     - -2,380.2 ps before the ECO; -108 ps at sign-off
+     - +6.0 ps at global route (115 hold buffers); -1.0 ps before the ECO, +6.8 ps after it (flow);
+       hold passes at sign-off
+     - 0 (global)
+     - 0 after 5 passes (24,739 after the first); ECO route 0 after 6 passes (26,382); DRC, LVS and the
+       routing check pass
+     - H-tree: 3 tap delay buffers in all, no trunk buffer; 4 gate delay buffers, 517 ECO hold buffers;
+       drop on VSS 1.81% against 1.75%
 
 Records of the runs that decided something:
 

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Hold repair and the order of the scan chains
-===========================================
+============================================
 
 After the SRAM clock fix, hold repair in the lane's clock tree stage still found 1,746 endpoints and
 put 1,616 HB4xp67 delay cells into the lane (``lane-route-4``). Counting the loads of those cells
