@@ -39,6 +39,8 @@ module hcp_framebuf (
   logic [2:0]                    queue_write;
   logic [2:0]                    queue_write_second;
   logic [2:0]                    queue_read;
+  logic [2:0]                    queue_read_next;
+  logic [7:0][2:0]               slice_read;
   logic [1:0]                    push_count;
   logic [1:0][511:0]             bank_data;
   logic [1:0][4:0]               bank_units;
@@ -117,7 +119,25 @@ module hcp_framebuf (
     assign entry_last[i] = last;
   end
 
-  assign head_data = entry_data[queue_read];
+  // Eight copies of the read pointer, one for each 64-bit slice of the head word. A single register
+  // drove the 512-bit select through eight buffer stages and set the top's worst setup path into
+  // the frame-buffer SRAMs (top-r2). The keep attribute on a block of its own stops synthesis from
+  // merging the copies.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_read
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_read[slice] <= '0;
+      end else begin
+        slice_read[slice] <= queue_read_next;
+      end
+    end
+
+    assign head_data[slice * 64 +: 64] = entry_data[slice_read[slice]][slice * 64 +: 64];
+
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) slice_read[slice] == queue_read);
+  end
+
   assign head_units = entry_units[queue_read];
   assign head_last = entry_last[queue_read];
   assign queue_busy = queue_words != 3'd0;
@@ -134,6 +154,7 @@ module hcp_framebuf (
   assign hold = stored_words == 8'd0 & ahead_taken & queue_low;
   assign fifo_push = queue_busy & !head_taken & !hold & stored_words != 8'(FIFO_DEPTH);
   assign pop = head_taken | fifo_push;
+  assign queue_read_next = queue_step(queue_read, {1'b0, pop});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,7 +163,7 @@ module hcp_framebuf (
       queue_words <= '0;
     end else begin
       queue_write <= queue_step(queue_write, push_count);
-      queue_read <= queue_step(queue_read, {1'b0, pop});
+      queue_read <= queue_read_next;
       queue_words <= queue_words + 3'(push_count) - 3'(pop);
     end
   end
