@@ -72,7 +72,7 @@ $(LANE_EARLY_VIEWS) &: $(LANE_BUILD)/5_1_grt.odb $(STAMPS)/lane-early-views.sha
 	done
 
 # metal fill, the ECO with extracted parasitics, final report with extraction, and GDS
-$(eval $(call content_stamp,lane-eco,flow/scripts/route_eco.tcl flow/scripts/htree_balance.tcl flow/scripts/gate_skew.tcl))
+$(eval $(call content_stamp,lane-eco,flow/scripts/route_eco.tcl flow/scripts/htree_balance.tcl flow/scripts/gate_skew.tcl flow/scripts/hold_retune.tcl))
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/5_route.odb $(STAMPS)/lane-eco.sha
 	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc
 	$(LANE_FLOW) DETAILED_ROUTE_END_ITERATION=$(LANE_ROUTE_ITERATIONS) RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_eco run

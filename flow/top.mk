@@ -84,7 +84,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
 # metal fill, final report with extraction, and GDS with the lanes' layout
 # the ECO's detailed route stops at the flow's default pass count
 TOP_ROUTE_ITERATIONS = 64
-$(eval $(call content_stamp,top-eco,$(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/htree_balance.tcl $(TOP_SCRIPTS)/gate_skew.tcl))
+$(eval $(call content_stamp,top-eco,$(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/htree_balance.tcl $(TOP_SCRIPTS)/gate_skew.tcl $(TOP_SCRIPTS)/hold_retune.tcl))
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_route.odb $(TOP_LANE_GDS) $(STAMPS)/top-eco.sha
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) RUN_SCRIPT=$(TOP_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=6_eco run

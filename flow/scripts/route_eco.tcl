@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 write_db $::env(RESULTS_DIR)/6_1_fill_routed.odb
 set ::eco_scripts [file dirname [file normalize [info script]]]
 source [file join $::eco_scripts gate_skew.tcl]
+source [file join $::eco_scripts hold_retune.tcl]
 
 # Extraction drops the detailed router's patch shapes from the wires, and the router then finds
 # broken nets on its next pass and crashes (checkConnectivity). So each extraction runs in a child
@@ -70,18 +71,43 @@ if {$htree} {
 # Nets that a repair creates have no parasitics in the extracted set, so a new buffer looked
 # unloaded to the repairs after it. In top-u, repair_design put a BUFx2 on a 184 um net, setup repair
 # saw its path at -1.7 ps, and once routed it drove 31 fF and the path read -51.4 ps
-# (runs/lane_eco.rst). Each new net gets the wire capacitance of its bounding box at the
-# platform's signal value, 0.173 fF/um, and setup repair only resizes, so that every net it judges
-# has a load.
+# (runs/lane_eco.rst). A load alone still hid the wire's resistance: in top-r2 the long-wire buffers
+# before nine lane inputs were BUFx2, judged at 120 ps on a lumped 18.7 fF, and the routed nets
+# reached 207 ps at the pins against the lane's 150 (runs/top_lane_input_slew.rst). Each new net
+# therefore gets a pi model and an Elmore delay to each load, from its bounding box at the
+# platform's signal values (0.173 fF/um, 0.0323 kohm/um), in every corner.
 proc annotate_new_nets {block} {
   set count 0
+  set microns [$block getDbUnitsPerMicron]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $::extracted_nets [$net getName]]} continue
-    if {[llength [$net getITerms]] < 2} continue
-    set_load [expr {0.173 * [net_box_length $net]}] [sta::find_net [$net getName]]
+    if {[llength [$net getITerms]] < 2 || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set length [net_box_length $net]
+    set capacitance [expr {max(0.173 * $length, 0.01)}]
+    set resistance [expr {max(0.0323 * $length, 0.001)}]
+    set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lassign [$driver getAvgXY] - driver_x driver_y
+    foreach scene $::env(CORNERS) {
+      sta::set_cmd_scene [sta::find_scene $scene]
+      sta::set_pi_model $driver_pin [expr {$capacitance / 6.0}] [expr {$resistance * 12.0 / 25.0}] \
+        [expr {$capacitance * 5.0 / 6.0}]
+      foreach load $loads {
+        lassign [$load getAvgXY] - x y
+        set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $microns}]
+        set elmore [expr {max(0.0323 * $distance * $capacitance / 2.0, 0.001)}]
+        sta::set_elmore $driver_pin "[[$load getInst] getName]/[[$load getMTerm] getName]" $elmore
+      }
+    }
     incr count
   }
-  puts "route_eco: wire load set on $count new nets"
+  sta::set_cmd_scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+  puts "route_eco: wire models set on $count new nets"
 }
 
 set rounds $::env(ECO_ROUNDS)
@@ -121,6 +147,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach net [$block getNets] { dict set ::extracted_nets [$net getName] 1 }
   repair_design -slew_margin 15 -cap_margin 15
   annotate_new_nets $block
+  # the first pass judged its own new nets without wires, so a second pass sees them modelled
+  repair_design -slew_margin 15 -cap_margin 15
+  annotate_new_nets $block
   # The hold cells stay as they are during setup repair. In lane-v2 it swapped the delay cells on
   # the descriptor inputs to a faster threshold for its 10 ps margin, which took hold there from +0.4
   # to -23.6 ps, and hold repair could not add the delay back within the setup margin.
@@ -137,6 +166,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set_dont_use [get_lib_cells HB*]
+  retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
   # Only new and resized cells move in legalisation. They keep a site clear on each side: placed
   # without it, about 240 new cells left the detailed router at 32 to 92 markers after 18 passes.
