@@ -24,8 +24,11 @@ set registered_outputs [get_ports {desc_ready rec_valid rec_data[*] rec_units[*]
 set_output_delay {*}$outside -max 600 $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
-# scan: the top's own scan ports take 400 ps outside, and its buffers to the lanes come on top
-set_input_delay {*}$outside -max 550 [get_ports {scan_en scan_in[*]}]
+# Scan: the top's own scan ports take 400 ps outside, and its buffers to the lanes come on top.
+# The inputs get 650 ps because lane 2's chains enter on the west edge, 173 um from its scan pins,
+# and flat timing of top-r2 found them there 594 ps after the lane's mean clock, while the lane met
+# its scan inputs with 118 ps to spare at 550 (lane-r2).
+set_input_delay {*}$outside -max 650 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -45,7 +45,7 @@ input_ns = [0.0, 0.75]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]

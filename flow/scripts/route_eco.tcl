@@ -74,8 +74,10 @@ if {$htree} {
 # (runs/lane_eco.rst). A load alone still hid the wire's resistance: in top-r2 the long-wire buffers
 # before nine lane inputs were BUFx2, judged at 120 ps on a lumped 18.7 fF, and the routed nets
 # reached 207 ps at the pins against the lane's 150 (runs/top_lane_input_slew.rst). Each new net
-# therefore gets a pi model and an Elmore delay to each load, from its bounding box at the
-# platform's signal values (0.173 fF/um, 0.0323 kohm/um), in every corner.
+# therefore gets a pi model and a delay to each load, from its bounding box at the platform's signal
+# values (0.173 fF/um, 0.0323 kohm/um), in every corner. The delay to a load is the wire's resistance
+# up to it times the whole wire capacitance, twice the Elmore figure of a uniform line, because with
+# that the routed net22742 of top-r2 read 202 ps against 207 extracted, and with the Elmore figure 161.
 proc annotate_new_nets {block} {
   set count 0
   set microns [$block getDbUnitsPerMicron]
@@ -100,7 +102,7 @@ proc annotate_new_nets {block} {
       foreach load $loads {
         lassign [$load getAvgXY] - x y
         set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $microns}]
-        set elmore [expr {max(0.0323 * $distance * $capacitance / 2.0, 0.001)}]
+        set elmore [expr {max(0.0323 * $distance * $capacitance, 0.001)}]
         sta::set_elmore $driver_pin "[[$load getInst] getName]/[[$load getMTerm] getName]" $elmore
       }
     }
