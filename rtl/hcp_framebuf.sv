@@ -124,6 +124,8 @@ module hcp_framebuf (
   // the frame-buffer SRAMs (top-r2). The keep attribute on a block of its own stops synthesis from
   // merging the copies.
   for (genvar slice = 0; slice < 8; slice++) begin : g_read
+    logic [QUEUE_DEPTH-1:0][63:0] entry_slice;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -133,7 +135,11 @@ module hcp_framebuf (
       end
     end
 
-    assign head_data[slice * 64 +: 64] = entry_data[slice_read[slice]][slice * 64 +: 64];
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry_slice
+      assign entry_slice[entry] = entry_data[entry][slice * 64 +: 64];
+    end
+
+    assign head_data[slice * 64 +: 64] = entry_slice[slice_read[slice]];
 
     assert property (@(posedge clk) disable iff (!rst_n || !checking) slice_read[slice] == queue_read);
   end
