@@ -53,3 +53,30 @@ proc retune_hold_cells {block setup_margin hold_margin} {
   }
   puts "hold_retune: $changed of $examined delay cells short of a margin swapped"
 }
+
+# An endpoint that still misses hold after the repair and the swaps gets a delay cell in front of its
+# pin, which the swaps then size, in up to three passes. In lane-r3 the first register of scan chain 14 stood 90 um from
+# its port buffer and missed hold by 14.6 ps at every corner, with no delay cell on the path, and the
+# hold repair added none (RSZ-0064).
+proc mend_hold_endpoints {block setup_margin pass} {
+  # the path ends lapse with the first change, so the endpoints are read first
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.0] {
+    lappend misses [list [get_full_name [$path pin]] [get_property $path slack]]
+  }
+  set index 0
+  foreach miss $misses {
+    lassign $miss name slack
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $setup_margin + 30.0} {
+      puts "hold_retune: $name left, its setup slack is short"
+      continue
+    }
+    incr index
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_mend_${pass}_$index \
+      -net_name hold_mend_net_${pass}_$index
+    puts [format "hold_retune: delay cell %d of pass %d before %s, hold slack %.1f ps" $index $pass $name $slack]
+  }
+  puts "hold_retune: $index delay cells added before endpoints that miss hold"
+  return $index
+}

@@ -169,6 +169,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set_dont_use [get_lib_cells HB*]
   retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![mend_hold_endpoints $block $::env(ECO_SETUP_MARGIN) $pass]} break
+    annotate_new_nets $block
+    retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  }
 
   # Only new and resized cells move in legalisation. They keep a site clear on each side: placed
   # without it, about 240 new cells left the detailed router at 32 to 92 markers after 18 passes.
