@@ -13,8 +13,10 @@ export SKIP_REPORT_METRICS = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# route ECO with extracted parasitics: rounds of repair and detailed routing, and the hold
-# margin that covers the difference between the repaired and the rerouted wires
+# route ECO with extracted parasitics: rounds of repair and detailed routing, and the margins
+# that cover the difference between the repaired and the rerouted wires. Setup repaired to +10.6 ps
+# read -5.7 ps once rerouted in lane-r3 and -10.9 ps in lane-r3b, on the record FIFO's write data,
+# so setup is repaired with 20 ps.
 export ECO_ROUNDS = 1
 export ECO_HOLD_MARGIN = 12
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 20
