@@ -3,9 +3,7 @@
 # that drives only register clock pins is moved to the centre of its registers before legalisation.
 # The tree builder's dummy loads (an inverter with its output open) move with the buffer. One of them
 # kept its net from counting as a leaf in lane-w, and that BUFx12 stayed in the channel east of the
-# header SRAM while its 16 registers stood west of it, at up to 99 ps of slew at TT. In lane-r3 the
-# dummy was a clock inverter (CKINVDCx5p33), which the first form of the test missed, and the same
-# happened with 64.3 ps at TT.
+# header SRAM while its 16 registers stood west of it, at up to 99 ps of slew at TT.
 proc centre_clock_leaves {block} {
   set moved 0
   foreach net [$block getNets] {
@@ -22,7 +20,7 @@ proc centre_clock_leaves {block} {
         set driver $inst
         continue
       }
-      if {[regexp {^(CK)?INV} [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      if {[string match INV* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
         lappend dummies $inst
         continue
       }
@@ -71,7 +69,7 @@ proc branch_leaves {net} {
     if {[is_register $inst]} continue
     set master [[$inst getMaster] getName]
     # the tree builder's dummy loads (an inverter with its output open) count for nothing
-    if {[regexp {^(CK)?INV} $master] && [[$inst findITerm Y] getNet] eq "NULL"} continue
+    if {[string match INV* $master] && [[$inst findITerm Y] getNet] eq "NULL"} continue
     set registers_only 0
     if {![string match BUF* $master]} continue
     foreach out [$inst getITerms] {
