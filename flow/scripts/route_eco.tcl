@@ -78,11 +78,26 @@ if {$htree} {
 # values (0.173 fF/um, 0.0323 kohm/um), in every corner. The delay to a load is the wire's resistance
 # up to it times the whole wire capacitance, twice the Elmore figure of a uniform line, because with
 # that the routed net22742 of top-r2 read 202 ps against 207 extracted, and with the Elmore figure 161.
+# A net that a repair splits keeps its name, and its extracted parasitics no longer fit it. In
+# top-r3 the ECO's slew repair put two BUFx2 in a row on the net from u_cfg/ctx_clear_all towards
+# the steering logic, setup repair ended with that path better than its worst (-16.2 ps), and once
+# routed it read -69.3 ps (runs/top_lane_input_slew.rst). Nets whose pins changed are therefore
+# modelled like new ones.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 proc annotate_new_nets {block} {
   set count 0
   set microns [$block getDbUnitsPerMicron]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $::extracted_nets [$net getName]]} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set name [$net getName]
+    if {[dict exists $::extracted_nets $name] && [dict get $::extracted_nets $name] eq [net_pins $net]} continue
     if {[llength [$net getITerms]] < 2 || [llength [$net getBTerms]]} continue
     set driver ""
     set loads {}
@@ -109,7 +124,7 @@ proc annotate_new_nets {block} {
     incr count
   }
   sta::set_cmd_scene [sta::find_scene [lindex $::env(CORNERS) 0]]
-  puts "route_eco: wire models set on $count new nets"
+  puts "route_eco: wire models set on $count new or changed nets"
 }
 
 set rounds $::env(ECO_ROUNDS)
@@ -146,7 +161,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets
   # come out a little different from the ones the repair saw.
   set ::extracted_nets [dict create]
-  foreach net [$block getNets] { dict set ::extracted_nets [$net getName] 1 }
+  foreach net [$block getNets] { dict set ::extracted_nets [$net getName] [net_pins $net] }
   repair_design -slew_margin 15 -cap_margin 15
   annotate_new_nets $block
   # the first pass judged its own new nets without wires, so a second pass sees them modelled
