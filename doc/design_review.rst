@@ -258,8 +258,10 @@ reader measured every pin-to-lane-pin length on the top's floorplan and fitted t
        registers, which took the top's registers about 100 ps later at SS and failed legalization
        at global route. That move was taken back, and lane 2's chains stay on the west edge. The
        functional-mode timing of the scan ports is kept, because the limits give every port a
-       functional budget.
-     - Flat timing and budget checks of the next full build; open for lane 2 until then.
+       functional budget. The lane's scan input budget became 650 ps (b8cec68), since the lane met its
+       scan inputs with 118 ps to spare at 550 (``lane-r2``).
+     - Flat timing of ``top-r3`` with ``lane-r3``: lane 2's scan inputs hold their budget by 54.8 ps at
+       SS (-43.6 ps at 550 in ``top-r2``). Closed.
    * - S2
      - moderate
      - The pins check held the order only within each group, so lane 3's chains placed below lane 1's,

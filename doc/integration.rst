@@ -186,29 +186,30 @@ Lane port budgets
 -----------------
 
 Each lane's constraints give its ports a budget outside the lane, counted from the lane's mean clock
-arrival like the block's own. Flat timing of both routed levels (runs ``top-r2`` and ``lane-r2``, the
-``make signoff`` build of 6d0e304) reads how much of each budget the top uses in all four placed copies.
+arrival like the block's own. Flat timing of both routed levels (runs ``top-r3`` and ``lane-r3``, the
+``make signoff`` build of f22eb4c) reads how much of each budget the top uses in all four placed copies.
 The table gives the worst margin over the four lanes, at SS and at FF.
 
 =============================================  ==========  =============================  ================
 lane ports                                     budget      margin at SS                   margin at FF
 =============================================  ==========  =============================  ================
-``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      -25.5 ps (``u_lane3``)         +316.9 ps
-``desc_ready``, ``rec_*`` outputs              600 ps      +245.8 ps                      +371.5 ps
-``scan_in`` inputs                             550 ps      -43.6 ps (``u_lane2``)         +33.7 ps
-``scan_out`` outputs                           550 ps      +49.4 ps                       +64.2 ps
+``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      -30.6 ps (``u_lane3``)         +302.0 ps
+``rec_ready`` input                            550 ps      +120.9 ps                      +327.5 ps
+``scan_in`` inputs                             650 ps      +54.8 ps                       +130.5 ps
+``desc_ready``, ``rec_*`` outputs              600 ps      +300.9 ps                      +411.8 ps
+``scan_out`` outputs                           550 ps      +52.1 ps                       +65.5 ps
 =============================================  ==========  =============================  ================
 
-Every budget holds in ``u_lane0`` and ``u_lane1`` (worst +0.0 ps on ``desc_data[59]`` of ``u_lane1``).
-``u_lane2`` misses at SS on ``desc_data[112]`` (-12.8 ps) and on ``scan_in[9]`` (-43.6 ps), whose chains
-enter on the west edge 173 um from its scan pins, and ``u_lane3`` on ``desc_data[110]`` (-25.5 ps), where
-the top's edge is 207.5 ps against the 150 ps that the lane's views allow. Every budget holds at FF. The
-scan budgets are timed at the 1 ns functional period, as the limits give every port a functional budget.
+Every budget holds in ``u_lane0``, ``u_lane1`` and ``u_lane2``. ``u_lane3`` misses at SS on
+``desc_data[76]`` (-30.6 ps), behind two small long-wire buffers that the top's ECO put on that net.
+Every budget holds at FF. The scan input budget is 650 ps because lane 2's chains enter on the west
+edge, 173 um from its scan pins; at 550 ps they missed by 43.6 ps (``top-r2``). The scan budgets are
+timed at the 1 ns functional period, as the limits give every port a functional budget.
 
 Hold at a lane input is checked from the lane's mean clock arrival with no outside delay, so the top
 must not change a lane input before that arrival. Flat timing from cfc0ffd checks this in all four
-copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r`` the earliest change came
-51.7 ps after it at FF (``scan_in`` of ``u_lane2``).
+copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r3`` the earliest change came
+11.5 ps after it at FF (``u_lane1``).
 
 The views are timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. A stronger
 load must be buffered outside the block.

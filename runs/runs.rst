@@ -431,6 +431,61 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - drop 1.70%; clock slew 57.9 ps; port skew 42.4 ps; tap spread 11.4 ps, skew 85.4 ps at SS and
        76.5 ps at FF, insertion 449.1 ps; flat setup -34.1 ps, hold +23.3 ps (SS), +6.9 ps (FF)
 
+   * - ``lane-r3``
+     - f22eb4c, ``make signoff`` from a fresh clone in an emptied build folder (the lane's stages ran at
+       b8cec68, whose lane inputs are the same), 8 threads
+     - GDS, views, full sign-off (runs/signoff_lane_r3.txt): fails the clock slew on one leaf; open
+       slack
+     - -49.8 ps at global route; -27.3 ps routed before the ECO; -5.7 ps after it (flow) and at sign-off
+       (SS), 4 endpoints inside the lane
+     - -383.9 ps before the ECO; -11.5 ps at sign-off
+     - -16.8 ps before the ECO; -14.8 ps after it (flow); -14.6 ps at sign-off (SS), 1 endpoint,
+       ``scan_in[14]``
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 13,099 cells; port-register skew 37.7 ps, clock slew 64.3 ps at TT (fails), drop 0.36%
+   * - ``top-r3``
+     - f22eb4c, as ``lane-r3``, on the views of ``lane-r3``, 12 threads
+     - GDS, full sign-off (runs/signoff_top_r3.txt), flat timing and clock report with ``lane-r3``:
+       fails slack, port-register skew, a stale slew row, flat timing and the skew across both levels
+     - -59.5 ps at global route; -49.2 ps routed before the ECO; -69.3 ps after it (flow) and at
+       sign-off (SS), 25 endpoints, ``ready_q`` and ``u_lane3`` inputs
+     - -2,870.6 ps before the ECO; -629 ps at sign-off
+     - -1.3 ps before the ECO; -13.6 ps after it and at sign-off (FF), 1 SRAM data input
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 60,071 cells; drop 1.69%; clock slew 51.8 ps; port skew 53.2 ps (fails); tap spread 5.2 ps, skew
+       115.1 ps at SS (fails) and 74.2 ps at FF, insertion 487.0 ps; flat setup -69.3 ps, hold -13.6 ps
+       (FF)
+   * - ``lane-r3b``
+     - 96c6a95 (delay cells added before hold misses), the ECO alone on ``lane-r3``'s routed database,
+       3 threads
+     - ECO and its route; not signed off (runs/lane_inputs_window.rst)
+     - -10.9 ps after the ECO (flow)
+     - -42.5 ps (flow)
+     - -0.1 ps after the ECO (flow)
+     - 0 (global)
+     - not read
+     -
+   * - ``lane-r3c``
+     - as ``lane-r3b`` with a setup margin of 20 ps (b5f616b), 3 threads
+     - ECO and its route; not signed off
+     - +2.3 ps after the ECO (flow)
+     - 0.0 ps (flow)
+     - +0.4 ps after the ECO (flow)
+     - 0 (global)
+     - not read
+     -
+   * - ``lane-r4``
+     - b5f616b with 440d885 (leaf move past clock-inverter dummies), from ``lane-r3``'s placement
+     - stopped at global route: GRT-0116 after the repair (runs/lane_clock_leaf.rst)
+     -
+     -
+     -
+     - congestion after repair
+     -
+     - the change was taken back (e1f4ba8)
+
 Records of the runs that decided something:
 
 - First synthesis and FIFO depth (``REC_FIFO_DEPTH`` 6).
@@ -449,6 +504,9 @@ Records of the runs that decided something:
 - Gate-level runs from a random start (the bench's assertion switch).
 - Lane inputs behind long top wires (the lane view's input edge), and their hold (``lane-z``).
 - Lane scan pins (``scan_pins.rst``).
+- Lane input delay cells against both margins (``lane_inputs_window.rst``, ``lane-r3`` to ``lane-r3c``).
+- Slew at the north lanes' inputs and the ECO's wire model (``top_lane_input_slew.rst``, ``top-r3``).
+- Lane clock leaf across the header SRAM (``lane_clock_leaf.rst``, ``lane-r4``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
@@ -456,5 +514,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` and ``top_routed.png`` from ``lane-r2`` and ``top-r2`` (drawn by
+``lane_routed.png`` and ``top_routed.png`` from ``lane-r3`` and ``top-r3`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).

@@ -1,0 +1,46 @@
+Lane clock leaf across the header SRAM
+======================================
+
+A partial sign-off of ``lane-r3`` (``signoff run --only lock,slack,clocks,electrical``) failed the clock
+slew limit at the typical corner:
+
+::
+
+   fail slew/func/TT: 64.264 ps (at most 60), u_ctx_lookup/stage6_context[7]$_DFF_P_/CLK; 10 of 2698 pins over
+
+``lane-r2`` had passed at 47.7 ps.
+
+Cause
+-----
+
+All ten pins hang on one leaf net. Its twelve registers stand between the die's west edge and the
+header SRAM (x from 1.3 to 7.0 um, the SRAM from 10.3 to 18.6 um), and its BUFx12 stands east of the
+SRAM at x = 20.3 um, so the leaf crosses the SRAM:
+
+::
+
+   clkload126                                  CKINVDCx5p33_ASAP7_75t_SL A    20.898 31.962
+   u_ctx_lookup/stage6_context\[7\]$_DFF_P_    SDFHx1_ASAP7_75t_L        CLK   1.285 34.959
+   clkbuf_4_8_0_u_ctx_lookup\/stage6_clock     BUFx12_ASAP7_75t_L        Y    20.931 32.265
+
+The clock tree stage moves each leaf buffer to the median of its registers (``clock_leaves.tcl``),
+but only when every other load is a register or an open inverter, the tree builder's dummy load.
+This dummy is a clock inverter (CKINVDCx5p33), which the test missed, so the buffer was left where the
+tree builder put it. Of the lane's 31 leaves with such a dummy, this is the only one whose buffer
+stands more than 8 um from its registers' median; ``top-r2`` has three of 23.
+
+Attempt
+-------
+
+The test was widened to clock inverters (440d885), and the lane was rebuilt from its clock tree
+stage (trial ``lane-r4``, from ``lane-r3``'s placement). The buffer and its dummy then moved into the
+strip west of the SRAM, where the SRAM's pins already draw the routing, and global routing stopped
+after the repair at that stage:
+
+::
+
+   global_route -end_incremental -congestion_report_file build/lane/reports/congestion_post_repair_timing.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The change was taken back (e1f4ba8). The miss stays open. Moving the buffer without its dummy, or
+removing the dummy, would leave the strip's routing as it is, and neither has been tried.

@@ -1,0 +1,111 @@
+Lane input delay cells against both margins
+===========================================
+
+Sign-off of ``lane-r2`` failed setup at SS on five descriptor inputs and hold at FF on 96 input
+endpoints, both on paths from a lane port into ``u_lane_in``:
+
+::
+
+   setup/func/SS   desc_data[107] -> u_lane_in/stage2_data[107]    -8.7 ps
+     1    0.9148    0.0373    0.1090    1.1453 v hold4175/Y (HB4xp67_ASAP7_75t_R)
+     1    0.9362    0.0147    0.0324    1.1778 v hold3244/Y (BUFx4_ASAP7_75t_SL)
+   hold/func/FF    ctx_clear_all -> u_lane_in/request_all          -11.2 ps
+     1    0.6576    0.0071    0.0126    0.1575 v hold3473/Y (BUFx4_ASAP7_75t_SL)
+
+Cause
+-----
+
+Each input has room for both checks. Read on the routed database with sign-off's parasitics,
+the inputs that miss hold keep setup slack (``ctx_clear_all``: +86 ps at SS), and the inputs that
+miss setup keep hold slack (``desc_data[107]``: +38 ps at FF). The delay cells were sized at the
+tree stage, on estimated wires and before the gate delays of the ECO moved the tree's mean, and no
+later step gives delay back. The ECO's setup repair leaves delay cells alone, because in ``lane-v2``
+it swapped them to a faster threshold and broke hold. The ECO's hold repair ran on the hold
+misses but ended with the worst endpoint unchanged:
+
+::
+
+   [INFO RSZ-0046] Found 232 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -12.349 | -809.989 | u_lane_in/stage2_data[27]$_DFF_P_/D
+       final |       0 |      93 |            0 |    +0.3% | -12.349 | -762.418 | u_lane_in/stage2_data[27]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The repair inserts one kind of delay cell (HB4xp67 here, about 110 ps at SS). On these
+paths that cell takes more than the setup slack at SS, so the repair adds nothing. Running the
+repair again on the routed ``lane-r2`` with both corners' parasitics gave the same result
+(13 cells, worst hold -11.9 ps).
+
+Fix
+---
+
+After its hold repair, the ECO now swaps each delay cell on a path that misses either margin
+(``hold_retune.tcl``). It tries BUFx2 and HB1 to HB4 in every threshold and keeps the master that
+leaves the most of the worse of the two margins (setup 10 ps, hold 12 ps). On ``lane-r2``'s routed
+database, timed in the flow with sign-off's parasitics at both corners, without rerouting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lane-r2``, flow timing
+     - setup WNS (SS)
+     - hold WNS (FF)
+     - delay cells swapped
+   * - as routed
+     - -9.4 ps
+     - -11.9 ps
+     -
+   * - delay cells swapped
+     - +6.7 ps
+     - +1.4 ps
+     - 130 of 151
+
+The swap keeps the cell's place, so the ECO legalises it with the other changed cells and routes
+again.
+
+Result
+------
+
+``lane-r3`` is the ``make signoff`` build of f22eb4c from a fresh clone, with the swaps in its ECO.
+Every descriptor and clear input now meets both checks at sign-off. Two other endpoints miss:
+
+::
+
+   fail setup/func/SS: -0.005726 ns (at least 0), u_compress/stage5_desc_valid$_SDFF_PN0_/QN to u_rec_fifo/rec_data[188]$_DFF_P_/D; 4 of 5554 endpoints miss
+   fail hold/func/FF: -0.014012 ns (at least 0), scan_in[14] to u_compress/stage5_group_b$_DFF_P_/SI; 2 of 5554 endpoints miss
+
+The setup path is inside the lane. The ECO's setup repair left it at +10.6 ps and the reroute took
+16 ps of that. The hold path has no delay cell to swap: ``scan_in_buffer_14`` drives 16.8 fF
+straight to the first register of chain 14, and the hold repair added nothing there (RSZ-0064), the
+same way as on the inputs above.
+
+Two changes followed, both after this build. Endpoints that still miss hold after the swaps get a
+delay cell in front of their pin, which the swaps then size, in up to three passes (96c6a95). The
+lane's ECO repairs setup with 20 ps instead of 10 (b5f616b). The ECO alone was run again on
+``lane-r3``'s routed database, in folders of its own, with 3 threads (the flow's own timing after the
+reroute, both corners extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO scripts
+     - setup WNS (SS)
+     - hold WNS (FF)
+   * - ``lane-r2`` (sign-off)
+     - before the swaps
+     - -8.7 ps
+     - -11.2 ps
+   * - ``lane-r3`` (sign-off)
+     - swaps
+     - -5.7 ps
+     - -14.6 ps
+   * - ``lane-r3b`` (flow)
+     - swaps and added delay cells
+     - -10.9 ps
+     - -0.1 ps
+   * - ``lane-r3c`` (flow)
+     - as ``lane-r3b``, setup margin 20 ps
+     - see the runs table
+     - see the runs table
+
+Neither rerun is signed off, and neither feeds a top.
