@@ -476,6 +476,16 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0 (global)
      - not read
      -
+   * - ``top-r3d``
+     - 2881af3 (nets changed by the ECO modelled like new ones), the ECO alone on ``top-r3``'s routed
+       database, 10 threads
+     - ECO and its route; not signed off (runs/top_lane_input_slew.rst)
+     - -60.4 ps after the ECO (flow), 20 endpoints, ``ready_q`` and ``u_lane3`` inputs
+     - -560.3 ps (flow)
+     - -0.3 ps after the ECO (flow)
+     - 0 (global)
+     - 0 after the ECO's route
+     -
    * - ``lane-r4``
      - b5f616b with 440d885 (leaf move past clock-inverter dummies), from ``lane-r3``'s placement
      - stopped at global route: GRT-0116 after the repair (runs/lane_clock_leaf.rst)

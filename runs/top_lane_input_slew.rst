@@ -96,6 +96,32 @@ longer fit them.
      - -16.2 ps repaired, -69.3 ps after the reroute
 
 Nets whose pins the ECO changes now get the same model as new ones (2881af3), so that the setup
-repair sees the BUFx2 pairs and can size them. It was checked on ``lane-r3``'s database, where an
-inserted buffer gave two modelled nets (the new one and the one it split); it has not run in an ECO of
-the top.
+repair sees the BUFx2 pairs and can size them. On ``lane-r3``'s database an inserted buffer gave two
+modelled nets (the new one and the one it split). The ECO alone was then run again with it on
+``top-r3``'s routed database (``top-r3d``, 10 threads). It modelled 174 and 197 nets after the two slew
+passes, against 95 and 118, and the second pass found 25 nets over the limit, against 35. Timed in the
+flow with the ECO's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (SS)
+     - setup TNS
+     - endpoints
+     - hold WNS (FF)
+   * - ``top-r3`` (after its ECO)
+     - -69.3 ps
+     - -629.0 ps
+     - 25
+     - -13.6 ps
+   * - ``top-r3d``
+     - -60.4 ps
+     - -560.3 ps
+     - 20
+     - -0.3 ps
+
+The same ``ready_q`` and ``u_lane3`` paths still miss, behind the same kind of buffer pair, so the model
+was not the whole cause. The slew repair puts BUFx2 on these nets, which lie on paths near their
+limit, and the setup repair after it only resizes and did not grow them. Why it left them is not yet
+read, and no change has been made for it.
