@@ -3,7 +3,8 @@
 # that drives only register clock pins is moved to the centre of its registers before legalisation.
 # The tree builder's dummy loads (an inverter with its output open) move with the buffer. One of them
 # kept its net from counting as a leaf in lane-w, and that BUFx12 stayed in the channel east of the
-# header SRAM while its 16 registers stood west of it, at up to 99 ps of slew at TT.
+# header SRAM while its 16 registers stood west of it, at up to 99 ps of slew at TT. In lane-r3 a
+# dummy that was a clock inverter (CKINVDCx5p33) did the same, at 64.3 ps at TT.
 proc centre_clock_leaves {block} {
   set moved 0
   foreach net [$block getNets] {
@@ -12,6 +13,7 @@ proc centre_clock_leaves {block} {
     set xs {}
     set ys {}
     set dummies {}
+    set clock_dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -22,6 +24,10 @@ proc centre_clock_leaves {block} {
       }
       if {[string match INV* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
         lappend dummies $inst
+        continue
+      }
+      if {[string match CKINV* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend clock_dummies $inst
         continue
       }
       if {[$master isBlock] || ![string match DFF* [$master getName]] && ![string match SDF* [$master getName]]} {
@@ -40,6 +46,20 @@ proc centre_clock_leaves {block} {
     set middle [expr {[llength $xs] / 2}]
     set width [[$driver getMaster] getWidth]
     set height [[$driver getMaster] getHeight]
+
+    # A clock inverter as dummy load keeps its buffer in place unless the buffer stands far from
+    # its registers. Then the dummy is removed and the buffer moves alone: moved together, as
+    # dummies of every such leaf, they filled the strip west of the header SRAM and the lane's
+    # global route failed (lane-r4).
+    if {[llength $clock_dummies]} {
+      set box [$driver getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $xs $middle]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $ys $middle])}]
+      if {$distance < 8 * [$block getDbUnitsPerMicron]} continue
+      foreach dummy $clock_dummies {
+        puts "clock_leaves: dummy load [$dummy getName] removed from leaf [$net getName]"
+        odb::dbInst_destroy $dummy
+      }
+    }
     $driver setLocation [expr {[lindex $xs $middle] - $width / 2}] [expr {[lindex $ys $middle] - $height / 2}]
     $driver setPlacementStatus PLACED
     foreach dummy $dummies {
