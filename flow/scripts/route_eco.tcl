@@ -127,6 +127,33 @@ proc annotate_new_nets {block} {
   puts "route_eco: wire models set on $count new or changed nets"
 }
 
+# The worst endpoints as the repairs left them, on modelled wires, and again once routed and
+# extracted, to show where the repairs' estimate and the routed result part.
+proc endpoint_slacks {count} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    dict set slacks [get_full_name [$path pin]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+proc compare_endpoints {repaired file} {
+  set routed [endpoint_slacks 30]
+  set listed [format "> %.1f" [tcl::mathfunc::max {*}[dict values $repaired]]]
+  set out [open $file w]
+  puts $out [format "%-60s %10s %10s" endpoint repaired routed]
+  dict for {name slack} $routed {
+    if {[dict exists $repaired $name]} {
+      set before [format %.1f [dict get $repaired $name]]
+    } else {
+      set before $listed
+    }
+    puts $out [format "%-60s %10s %10.1f" $name $before $slack]
+  }
+  close $out
+  puts "route_eco: repaired and routed slack of the worst endpoints in [file tail $file]"
+}
+
 set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} { extract }
@@ -162,11 +189,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # come out a little different from the ones the repair saw.
   set ::extracted_nets [dict create]
   foreach net [$block getNets] { dict set ::extracted_nets [$net getName] [net_pins $net] }
+
+  # The slew repair's buffers start at BUFx3. In top-r3d it put two BUFx2 in a row on the band's
+  # wires to u_lane3, which took 49 and 58 ps at the slow corner once routed, and the setup repair,
+  # which saw them on modelled wires, left them at that size (runs/top_eco_estimate.rst).
+  set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_*]
   repair_design -slew_margin 15 -cap_margin 15
   annotate_new_nets $block
   # the first pass judged its own new nets without wires, so a second pass sees them modelled
   repair_design -slew_margin 15 -cap_margin 15
   annotate_new_nets $block
+  unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_*]
   # The hold cells stay as they are during setup repair. In lane-v2 it swapped the delay cells on
   # the descriptor inputs to a faster threshold for its 10 ps margin, which took hold there from +0.4
   # to -23.6 ps, and hold repair could not add the delay back within the setup margin.
@@ -189,6 +222,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     annotate_new_nets $block
     retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
   }
+  set repaired_slack [endpoint_slacks 300]
 
   # Only new and resized cells move in legalisation. They keep a site clear on each side: placed
   # without it, about 240 new cells left the detailed router at 32 to 92 markers after 18 passes.
@@ -242,6 +276,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 extract
 report_eco after
 if {$htree} { report_htree "after the ECO, extracted" }
+compare_endpoints $repaired_slack $reports/6_eco_estimate.rpt
 
 # the later steps take the constraints without the ECO's own exception
 unset_path_exceptions -from [get_ports scan_en]
