@@ -380,8 +380,9 @@ Context clears
 A clear takes a slot of its lane's input register, so the lane's ready as the arbiters see it is low for
 one cycle, the clear's cycle (see Lane). A descriptor that already waits behind four older descriptors
 for that lane and also meets the clear's cycle would be granted in cycle 6 and could reach the pins in
-cycle 17. ``hcp_steer`` therefore handles each clear that it receives from ``hcp_cfg`` (``ctx_clear``
-and ``ctx_clear_all``) in two ways:
+cycle 17. ``hcp_steer`` registers each clear pulse from ``hcp_cfg`` (``ctx_clear`` and ``ctx_clear_all``)
+where it enters, because ``hcp_cfg`` stands at the east edge, and receives the clear in the cycle after
+the pulse. It then handles the clear in two ways:
 
 - It passes the clear to the lanes three cycles after it receives it.
 - In the cycle in which it receives the clear and the five after, it counts the clear as one descriptor
@@ -665,7 +666,8 @@ against descriptors accepted while its write is in progress is free, and the pos
 record in the stream shows it.
 
 The core raises the acknowledge of a ``CONTEXT_CLEAR`` write at the edge at which it sends the clear to
-``hcp_steer``, which hands it to the lanes three cycles later (see Context clears). ``cfg_ack`` rises at
+``hcp_steer``, which receives it one cycle later and hands it to the lanes three cycles after that (see
+Context clears). ``cfg_ack`` rises at
 least three ``cfg_clk`` cycles after the acknowledge, so the clear has reached the lanes by then, and a
 descriptor accepted after ``cfg_ack`` rises is compressed after the clear.
 

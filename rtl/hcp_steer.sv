@@ -55,6 +55,8 @@ module hcp_steer #(
   logic [7:0]                       candidate;
   logic [3:0][7:0]                  select;
   logic [3:0]                       lane_open;
+  logic [3:0]                       clear_in;
+  logic                             clear_all_in;
   logic [CLEAR_DELAY-1:0][3:0]      clear_stage;
   logic [CLEAR_DELAY-1:0]           clear_stage_all;
   logic [3:0]                       clear_seen;
@@ -153,6 +155,19 @@ module hcp_steer #(
   end
 
   // context clears
+  // The clear pulses come from the configuration unit at the east edge and feed the admission count, so
+  // they are registered where they enter. Unregistered, the path through the wire from hcp_cfg and the
+  // count to the ingress ready flops missed setup by 69 ps at the slow corner in top-r3.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_in <= 4'b0000;
+      clear_all_in <= 1'b0;
+    end else begin
+      clear_in <= ctx_clear;
+      clear_all_in <= ctx_clear_all;
+    end
+  end
+
   // A clear reaches the lanes three cycles after the steer sees it, so the descriptors accepted before
   // then are granted before the lane's ready falls for it. Until that fall it counts as one descriptor
   // waiting for each lane it clears, so a descriptor that meets the fall has at most three ahead of it.
@@ -161,14 +176,14 @@ module hcp_steer #(
       clear_stage <= '0;
       clear_stage_all <= '0;
     end else begin
-      clear_stage <= {clear_stage[CLEAR_DELAY-2:0], ctx_clear};
-      clear_stage_all <= {clear_stage_all[CLEAR_DELAY-2:0], ctx_clear_all};
+      clear_stage <= {clear_stage[CLEAR_DELAY-2:0], clear_in};
+      clear_stage_all <= {clear_stage_all[CLEAR_DELAY-2:0], clear_all_in};
     end
   end
 
   assign lane_clear = clear_stage[CLEAR_DELAY-1];
   assign lane_clear_all = clear_stage_all[CLEAR_DELAY-1];
-  assign clear_seen = ctx_clear | {4{ctx_clear_all}};
+  assign clear_seen = clear_in | {4{clear_all_in}};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_clear
     logic [2:0] window;
@@ -186,8 +201,8 @@ module hcp_steer #(
     assign clear_pending[lane] = clear_seen[lane] | (window != 3'd0);
   end
 
-  assign clear_units = ctx_clear_all ? (QUEUE_WIDTH + 1)'(4 * CLEAR_UNITS)
-                     : |ctx_clear ? (QUEUE_WIDTH + 1)'(CLEAR_UNITS)
+  assign clear_units = clear_all_in ? (QUEUE_WIDTH + 1)'(4 * CLEAR_UNITS)
+                     : |clear_in ? (QUEUE_WIDTH + 1)'(CLEAR_UNITS)
                      : '0;
 
   // descriptors held after the cycle
