@@ -40,6 +40,11 @@ gates_to_loads $block
 detailed_placement
 global_connect
 
+source [file join [file dirname [info script]] gate_balance.tcl]
+set_propagated_clock [all_clocks]
+shorten_root_delay $block clk
+balance_gated_branches $block clk 3
+
 # the port budgets count from the tree's mean arrival from here on, with its wires estimated
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
