@@ -41,8 +41,9 @@ SPEF     ``hcp_top.spef``             flat-timing loader  every loaded driver is
 SDC      ``hcp_top_MODE.sdc``         OpenROAD            defines ``clk`` on the final database, and
          ``hcp_lane_MODE.sdc``        ``read_sdc``        gives every port the budget of the
                                                           constraints (``scripts/port_budgets.tcl``)
-latency  ``hcp_lane_CORNER.latency``  H-tree script       register arrival behind ``clk`` against the
-                                                          transition at the pin, one row a transition
+latency  ``hcp_lane_CORNER.latency``  H-tree script       mean, earliest and latest register arrival
+                                                          behind ``clk`` against the transition at the
+                                                          pin, one row a transition
 =======  ===========================  ==================  ==============================================
 
 The lane's LEF blocks M1 to M5 over its whole outline, including the margin between its core and its
@@ -67,11 +68,12 @@ hand-off SDC gives any port another budget.
 
 ``htree/`` holds ``top_htree.tcl`` with ``htree_balance.tcl`` and ``top_cts.tcl``, which sources them
 (with ``clock_leaves.tcl``), and ``top_route_layers.tcl``, which keeps the H-tree's nets alone on M6 and
-M7. The lane's latency file is a table of the mean register arrival behind ``clk`` for transitions at
-the pin from 0 to 400 ps. Each lane clock pin is driven by a tap buffer of its own in the vertical
+M7. The lane's latency file is a table of the mean, earliest and latest register arrival behind ``clk``
+for transitions at the pin from 0 to 400 ps. Each lane clock pin is driven by a tap buffer of its own in the vertical
 channel over a straight arm, and the edge there was about 47 ps at SS after global routing (run
 ``top-h``). The script interpolates the table at the transition that it reads at each pin. The ECO stage of the top sets the tap delay
-again from the extracted arrivals with the same procedures. The H-tree script runs in OpenROAD on the placed top
+again from the extracted arrivals, for the least skew over the registers of both levels at the worse
+corner. The H-tree script runs in OpenROAD on the placed top
 after the top's own tree is built with the lane clock pins off the ``clk`` net, as ``top_cts.tcl`` leaves
 them. It also needs:
 

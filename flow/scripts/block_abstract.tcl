@@ -55,13 +55,24 @@ puts "block_abstract: max_transition $input_transition ps on $limited input pins
 # 20 ps (FF) short of the lanes' arrival behind the H-tree's unbuffered arms, and the top's tree was
 # balanced that much too early (runs/clock_trees.rst). The level above reads the transition at each
 # pin and interpolates.
+# The earliest and latest register arrivals go with it, since the skew limit holds over the registers
+# of both levels and the level above sets its tap delay against that limit.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set latency [open $out/${design}_$corner.latency w]
-puts $latency "# $design $corner: transition at the clk pin (ps), mean register arrival behind it (ps)"
+puts $latency "# $design $corner: transition at the clk pin (ps), mean, earliest and latest register arrival behind it (ps)"
 foreach slew {0 20 40 80 120 160 200 240 280 320 360 400} {
   set_input_transition $slew [get_ports clk]
-  puts $latency [format "%d %.1f" $slew [mean_clock_arrival clk]]
+  lassign [::clock_arrival::measure clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict for {pin_corner time} $corners { lappend times [sta::time_sta_ui $time] }
+  }
+  if {![llength $times]} {
+    utl::error FLW 942 "no register arrival behind the clk pin at $slew ps"
+  }
+  puts $latency [format "%d %.1f %.1f %.1f" $slew [mean_clock_arrival clk] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 close $latency
 
