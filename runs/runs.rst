@@ -495,6 +495,51 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - congestion after repair
      -
      - the change was taken back (e1f4ba8)
+   * - ``top-cts-base``
+     - 7711953, the tree stage alone on ``top-r3``'s placement, 4 threads
+     - clock tree, before its repair (runs/top_clock_spread.rst)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - top registers spread 104.8 ps at SS (placement parasitics), latest 58.5 ps after the median
+   * - ``top-cts-branch``
+     - as ``top-cts-base``, every branch buffer moved to the median of its loads
+     - clock tree, before its repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - spread 157.1 ps, latest 85.7 ps after the median; dropped
+   * - ``top-cts-gb``
+     - as ``top-cts-base``, a BUFx4 after each early gate, up to three rounds
+     - clock tree, before its repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - spread 78.8 ps, latest 54.3 ps after the median
+   * - ``top-cts-split``
+     - as ``top-cts-gb``, a BUFx12 halfway along branch wires over 45 um
+     - clock tree, before its repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - spread 92.9 ps, latest 66.2 ps after the median; dropped
+   * - ``top-cts-root``
+     - as ``top-cts-gb``, after one delay buffer removed from the ungated root (3c0d868)
+     - clock tree, before its repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - spread 63.4 ps, latest 36.9 ps after the median
 
 Records of the runs that decided something:
 
@@ -517,6 +562,8 @@ Records of the runs that decided something:
 - Lane input delay cells against both margins (``lane_inputs_window.rst``, ``lane-r3`` to ``lane-r3c``).
 - Slew at the north lanes' inputs and the ECO's wire model (``top_lane_input_slew.rst``, ``top-r3``).
 - Lane clock leaf across the header SRAM (``lane_clock_leaf.rst``, ``lane-r4``).
+- The top ECO's estimate against the routed result (``top_eco_estimate.rst``, ``top-r3d``).
+- Spread of the top's clock arrivals (``top_clock_spread.rst``, ``top-cts-*``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
