@@ -130,25 +130,45 @@ proc annotate_new_nets {block} {
 # The worst endpoints as the repairs left them, on modelled wires, and again once routed and
 # extracted, to show where the repairs' estimate and the routed result part.
 proc endpoint_slacks {count} {
-  set slacks [dict create]
+  # the path ends lapse with the first pin query, so they are read first
+  set ends {}
   foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-    dict set slacks [get_full_name [$path pin]] [get_property $path slack]
+    lappend ends [list [get_full_name [$path pin]] [get_property $path slack]]
+  }
+  set slacks [dict create]
+  foreach end $ends {
+    lassign $end name slack
+    set data "-"
+    set clock "-"
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set data [format %.1f [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]]
+      set inst [$pin instance]
+      set clock_pin [sta::find_pin "[get_full_name $inst]/CLK"]
+      if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+        set clock [format %.1f [get_property $clock_pin arrival_max_rise]]
+      }
+    }
+    dict set slacks $name [list $slack $data $clock]
   }
   return $slacks
 }
 
+# slack, data arrival and the capturing register's clock arrival, repaired and routed, in ps
 proc compare_endpoints {repaired file} {
   set routed [endpoint_slacks 30]
-  set listed [format "> %.1f" [tcl::mathfunc::max {*}[dict values $repaired]]]
+  set listed [format "> %.1f" [tcl::mathfunc::max {*}[lmap item [dict values $repaired] {lindex $item 0}]]]
   set out [open $file w]
-  puts $out [format "%-60s %10s %10s" endpoint repaired routed]
-  dict for {name slack} $routed {
+  puts $out [format "%-56s %9s %9s %9s %9s %9s %9s" endpoint slack routed data routed clock routed]
+  dict for {name now} $routed {
+    lassign $now slack data clock
     if {[dict exists $repaired $name]} {
-      set before [format %.1f [dict get $repaired $name]]
+      lassign [dict get $repaired $name] before_slack before_data before_clock
+      set before_slack [format %.1f $before_slack]
     } else {
-      set before $listed
+      lassign [list $listed - -] before_slack before_data before_clock
     }
-    puts $out [format "%-60s %10s %10.1f" $name $before $slack]
+    puts $out [format "%-56s %9s %9.1f %9s %9s %9s %9s" $name $before_slack $slack $before_data $data $before_clock $clock]
   }
   close $out
   puts "route_eco: repaired and routed slack of the worst endpoints in [file tail $file]"
