@@ -42,5 +42,20 @@ after the repair at that stage:
    global_route -end_incremental -congestion_report_file build/lane/reports/congestion_post_repair_timing.rpt
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The change was taken back (e1f4ba8). The miss stays open. Moving the buffer without its dummy, or
-removing the dummy, would leave the strip's routing as it is, and neither has been tried.
+The change was taken back (e1f4ba8).
+
+Second attempt
+--------------
+
+The widened test moved the buffers and dummies of every such leaf, 31 in the lane, and most of them
+stood within 8 um of their registers already. The second form (11e6c40) leaves a leaf with a clock
+inverter as dummy as it is unless its buffer stands more than 8 um from its registers' median. Then
+the dummy is removed and the buffer moves alone. In the ``make signoff`` build of bdc0136 (``lane-r5``)
+this acted on exactly the one leaf:
+
+::
+
+   clock_leaves: dummy load clkload126 removed from leaf clknet_4_8_0_u_ctx_lookup\/stage6_clock
+
+and global routing ended without overflow. In the top it acted on three leaves of
+``u_merge/g_input[3]``. The clock slew that sign-off reads on ``lane-r5`` is in the runs table.

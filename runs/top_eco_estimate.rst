@@ -62,7 +62,68 @@ for each endpoint, it now writes ``6_eco_estimate.rpt``: the worst 30 endpoints 
 with its slack at the end of the repairs, so the next run shows where the estimate and the routed
 result part.
 
-Not run
--------
+ECO-only rerun with the BUFx3 rule
+----------------------------------
 
-Both fixes go into the next ``make signoff`` build. Neither was tried alone on ``top-r3d``'s database.
+``top-r3e`` reran the ECO alone on ``top-r3``'s routed database with 7711953 (no BUFx2 in the slew
+repair, and the estimate report), on the netlist without the clear register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS (flow)
+     - TNS
+     - hold (flow)
+   * - ``top-r3d``
+     - -60.4 ps
+     - -560.3 ps
+     - -0.3 ps
+   * - ``top-r3e``
+     - -33.2 ps
+     - -300.4 ps
+     - +2.5 ps
+
+The ``ready_q`` paths, which the clear register removes, read -33.2 ps. ``u_lane3``'s inputs improved
+from -45.2 to -24.5 ps, but its report shows how far the repairs' view still was from the routed one:
+
+::
+
+   endpoint                          repaired     routed
+   u_lane3/desc_data[124]                16.8      -24.5
+   u_lane3/desc_data[115]                20.1      -16.5
+   u_lane3/desc_data[76]                 23.7      -11.0
+
+The extracted wires of these nets are close to the model: the last net to ``desc_data[124]`` has a
+box of 79.5 um, and the model's 13.8 fF and 2.57 kohm compare with 17.0 fF and 1.78 kohm extracted.
+The difference is in where the buffers stand. The legalisation after the repairs reported
+
+::
+
+   total displacement       1192.8 u
+   max displacement           63.6 u
+
+The slew repair puts its buffers on the straight line of a wire, which for the band's wires to the
+north lanes lies over ``u_lane1``, and legalisation then moves them to the band or the channel. The
+repairs judged the nets at the first positions. In the lane the largest move was 4.6 um.
+
+Fix: the repairs run a second time after legalisation, with the new nets modelled at their legal
+positions, and only the cells that the second pass adds or resizes move again (route_eco.tcl). It was
+not in the ``make signoff`` build of bdc0136.
+
+The lane's ECO
+--------------
+
+In the lane build of bdc0136 (``lane-r5``) the record FIFO's write data went from +35.5 ps repaired to
+-7.3 ps routed. The rerun with the extended report (``lane-r5b``, the same result) shows that the data
+arrival grew and the clock did not:
+
+::
+
+   endpoint                            slack    routed      data    routed     clock    routed
+   u_rec_fifo/rec_data[188]$_DFF_P_/D   35.5      -7.3    1177.8    1213.8     303.0     302.6
+   u_lane_in/stage2_data[15]$_DFF_P_/D  12.2       8.9    1207.2    1211.4     308.8     309.7
+
+The path passes a BUFx4f that the ECO's slew repair added (``u_compress/wire3962``) between a BUFx2
+at x = 53.7 um and an OR3x1 at x = 6.7 um, and then a chain of four BUFx2 from the placement's
+fanout repair. The inputs, whose paths the ECO did not change, lost about 3 ps.

@@ -174,6 +174,71 @@ proc compare_endpoints {repaired file} {
   puts "route_eco: repaired and routed slack of the worst endpoints in [file tail $file]"
 }
 
+# Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets come
+# out a little different from the ones the repair saw.
+proc repair_on_models {block} {
+  # The slew repair's buffers start at BUFx3. In top-r3d it put two BUFx2 in a row on the band's
+  # wires to u_lane3, which took 49 and 58 ps at the slow corner once routed, and the setup repair,
+  # which saw them on modelled wires, left them at that size (runs/top_eco_estimate.rst).
+  set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_*]
+  repair_design -slew_margin 15 -cap_margin 15
+  annotate_new_nets $block
+  # the first pass judged its own new nets without wires, so a second pass sees them modelled
+  repair_design -slew_margin 15 -cap_margin 15
+  annotate_new_nets $block
+  unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_*]
+
+  # The hold cells stay as they are during setup repair. In lane-v2 it swapped the delay cells on
+  # the descriptor inputs to a faster threshold for its 10 ps margin, which took hold there from +0.4
+  # to -23.6 ps, and hold repair could not add the delay back within the setup margin.
+  set hold_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] || [regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      lappend hold_cells [$inst getName]
+    }
+  }
+  # Buffer removal is skipped: in a second round, on parasitics extracted again, it stopped OpenROAD
+  # with signal 11 in estimateSlewsAfterBufferRemoval (lane-r5c).
+  if {[llength $hold_cells]} { set_dont_touch [get_cells $hold_cells] }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  if {[llength $hold_cells]} { unset_dont_touch [get_cells $hold_cells] }
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_dont_use [get_lib_cells HB*]
+  retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![mend_hold_endpoints $block $::env(ECO_SETUP_MARGIN) $pass]} break
+    annotate_new_nets $block
+    retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  }
+}
+
+# Only new and resized cells move in legalisation. They keep a site clear on each side: placed
+# without it, about 240 new cells left the detailed router at 32 to 92 markers after 18 passes.
+proc legalize_changed {block masters locked round pass} {
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend moving $inst
+    } elseif {[$inst getPlacementStatus] eq "LOCKED" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend moving $inst
+    }
+  }
+  puts "route_eco: round $round, $pass pass: [llength $moving] new or resized cells"
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 1 1
+  }
+  # only the cells locked here are released, so the macros keep their own status
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+
 set rounds $::env(ECO_ROUNDS)
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} { extract }
@@ -205,67 +270,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set_false_path -from [get_ports scan_en]
   }
 
-  # Slew first, then setup, then hold. Each is repaired with a margin because the rerouted nets
-  # come out a little different from the ones the repair saw.
   set ::extracted_nets [dict create]
   foreach net [$block getNets] { dict set ::extracted_nets [$net getName] [net_pins $net] }
 
-  # The slew repair's buffers start at BUFx3. In top-r3d it put two BUFx2 in a row on the band's
-  # wires to u_lane3, which took 49 and 58 ps at the slow corner once routed, and the setup repair,
-  # which saw them on modelled wires, left them at that size (runs/top_eco_estimate.rst).
-  set_dont_use [get_lib_cells */BUFx2_ASAP7_75t_*]
-  repair_design -slew_margin 15 -cap_margin 15
-  annotate_new_nets $block
-  # the first pass judged its own new nets without wires, so a second pass sees them modelled
-  repair_design -slew_margin 15 -cap_margin 15
-  annotate_new_nets $block
-  unset_dont_use [get_lib_cells */BUFx2_ASAP7_75t_*]
-  # The hold cells stay as they are during setup repair. In lane-v2 it swapped the delay cells on
-  # the descriptor inputs to a faster threshold for its 10 ps margin, which took hold there from +0.4
-  # to -23.6 ps, and hold repair could not add the delay back within the setup margin.
-  set hold_cells {}
+  # The repairs place their buffers on the wire's straight line, and legalisation moves those that
+  # fall over a lane or an SRAM: in top-r3e it moved cells up to 63.6 um, and the band's wires to
+  # u_lane3, repaired to +16.8 ps on the buffers' first positions, read -24.5 ps once routed
+  # (runs/top_eco_estimate.rst). So the repairs run a second time with the new nets modelled at their
+  # legal positions, and only the cells that the second pass adds or resizes move again.
+  repair_on_models $block
+  legalize_changed $block $masters $locked $round first
+  set masters [dict create]
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]] || [regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
-      lappend hold_cells [$inst getName]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {[llength $hold_cells]} { set_dont_touch [get_cells $hold_cells] }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
-    -skip_buffering -skip_gate_cloning
-  if {[llength $hold_cells]} { unset_dont_touch [get_cells $hold_cells] }
-  unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set_dont_use [get_lib_cells HB*]
-  retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    if {![mend_hold_endpoints $block $::env(ECO_SETUP_MARGIN) $pass]} break
-    annotate_new_nets $block
-    retune_hold_cells $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
-  }
+  annotate_new_nets $block
+  repair_on_models $block
   set repaired_slack [endpoint_slacks 300]
-
-  # Only new and resized cells move in legalisation. They keep a site clear on each side: placed
-  # without it, about 240 new cells left the detailed router at 32 to 92 markers after 18 passes.
-  set moving {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend moving $inst
-    } elseif {[$inst getPlacementStatus] eq "LOCKED" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-      lappend moving $inst
-    }
-  }
-  puts "route_eco: round $round: [llength $moving] new or resized cells"
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $moving {
-    dpl::set_padding_inst $inst 1 1
-  }
-  # only the cells locked here are released, so the macros keep their own status
-  detailed_placement
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
+  legalize_changed $block $masters $locked $round second
 
   # Every data wire is routed again inside the guides, which the incremental global route kept
   # for the old nets and made for the new ones. Routing only the changed nets on the old wires
