@@ -58,4 +58,36 @@ this acted on exactly the one leaf:
    clock_leaves: dummy load clkload126 removed from leaf clknet_4_8_0_u_ctx_lookup\/stage6_clock
 
 and global routing ended without overflow. In the top it acted on three leaves of
-``u_merge/g_input[3]``. The clock slew that sign-off reads on ``lane-r5`` is in the runs table.
+``u_merge/g_input[3]``. Sign-off of ``lane-r5`` then failed on another leaf:
+
+::
+
+   fail slew/func/TT: 68.818 ps (at most 60), u_ctx_lookup/stage4_index[4]$_DFF_P_/CLK; 5 of 2698 pins over
+
+Its BUFx12 ``clkbuf_4_14__f_u_ctx_lookup/stage4_clock`` stands at (29.2, 14.8) um, under the load
+SRAM, and its five registers at (52.7 to 55.7, 35.9 to 41.6) um, east of the store SRAM. Its dummy load
+``clkload140`` is a BUFx8 with its output open, which neither form of the test took for a dummy.
+
+Third attempt
+-------------
+
+A buffer with its output open now counts as a dummy like a clock inverter. The lane's tree stage and
+global route were rerun on ``lane-r5``'s placement (trial ``lane-cts-r6``): three more leaves of
+``u_ctx_lookup/stage4_clock`` lost a BUFx8 dummy and moved, and global routing ended without overflow.
+The clock pins' slew on global-route parasitics, read the same way on both (the worst corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst register clock pin
+     - clock pins over 60 ps
+   * - ``lane-r5``
+     - 88.3 ps, ``u_ctx_lookup/stage4_index[4]``
+     - 6 of 2,709
+   * - ``lane-cts-r6``
+     - 46.2 ps, ``u_ctx_lookup/stage6_context[110]``
+     - 1 of 2,709 (``u_compress/u_stage5_gate`` clock input, 62.1 ps; 65.3 ps in ``lane-r5``, which
+       passed at TT there)
+
+The change is not yet in a full build.

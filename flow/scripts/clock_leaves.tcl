@@ -4,7 +4,8 @@
 # The tree builder's dummy loads (an inverter with its output open) move with the buffer. One of them
 # kept its net from counting as a leaf in lane-w, and that BUFx12 stayed in the channel east of the
 # header SRAM while its 16 registers stood west of it, at up to 99 ps of slew at TT. In lane-r3 a
-# dummy that was a clock inverter (CKINVDCx5p33) did the same, at 64.3 ps at TT.
+# dummy that was a clock inverter (CKINVDCx5p33) did the same, at 64.3 ps at TT, and in lane-r5 one
+# that was a buffer.
 proc centre_clock_leaves {block} {
   set moved 0
   foreach net [$block getNets] {
@@ -26,7 +27,7 @@ proc centre_clock_leaves {block} {
         lappend dummies $inst
         continue
       }
-      if {[string match CKINV* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      if {[regexp {^(CKINV|BUF)} [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
         lappend clock_dummies $inst
         continue
       }
@@ -47,10 +48,11 @@ proc centre_clock_leaves {block} {
     set width [[$driver getMaster] getWidth]
     set height [[$driver getMaster] getHeight]
 
-    # A clock inverter as dummy load keeps its buffer in place unless the buffer stands far from
-    # its registers. Then the dummy is removed and the buffer moves alone: moved together, as
-    # dummies of every such leaf, they filled the strip west of the header SRAM and the lane's
-    # global route failed (lane-r4).
+    # A clock inverter or a buffer as dummy load keeps its buffer in place unless the buffer stands
+    # far from its registers. Then the dummy is removed and the buffer moves alone: moved together,
+    # as dummies of every such leaf, they filled the strip west of the header SRAM and the lane's
+    # global route failed (lane-r4). In lane-r5 a BUFx8 dummy kept a leaf buffer 25 um from its
+    # registers, across two context SRAMs, at 68.8 ps at TT.
     if {[llength $clock_dummies]} {
       set box [$driver getBBox]
       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $xs $middle]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $ys $middle])}]
