@@ -188,30 +188,30 @@ Lane port budgets
 -----------------
 
 Each lane's constraints give its ports a budget outside the lane, counted from the lane's mean clock
-arrival like the block's own. Flat timing of both routed levels (runs ``top-r3`` and ``lane-r3``, the
-``make signoff`` build of f22eb4c) reads how much of each budget the top uses in all four placed copies.
+arrival like the block's own. Flat timing of both routed levels (runs ``top-r5`` and ``lane-r5``, the
+``make signoff`` build of bdc0136) reads how much of each budget the top uses in all four placed copies.
 The table gives the worst margin over the four lanes, at SS and at FF.
 
 =============================================  ==========  =============================  ================
 lane ports                                     budget      margin at SS                   margin at FF
 =============================================  ==========  =============================  ================
-``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      -30.6 ps (``u_lane3``)         +302.0 ps
-``rec_ready`` input                            550 ps      +120.9 ps                      +327.5 ps
-``scan_in`` inputs                             650 ps      +54.8 ps                       +130.5 ps
-``desc_ready``, ``rec_*`` outputs              600 ps      +300.9 ps                      +411.8 ps
-``scan_out`` outputs                           550 ps      +52.1 ps                       +65.5 ps
+``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +8.3 ps (``u_lane3``)          +320.1 ps
+``rec_ready`` input                            550 ps      +227.0 ps                      +374.5 ps
+``scan_in`` inputs                             650 ps      -9.5 ps (``u_lane2``)          +103.6 ps
+``desc_ready``, ``rec_*`` outputs              600 ps      +214.4 ps                      +352.1 ps
+``scan_out`` outputs                           550 ps      +45.2 ps                       +64.5 ps
 =============================================  ==========  =============================  ================
 
-Every budget holds in ``u_lane0``, ``u_lane1`` and ``u_lane2``. ``u_lane3`` misses at SS on
-``desc_data[76]`` (-30.6 ps), behind two small long-wire buffers that the top's ECO put on that net.
-Every budget holds at FF. The scan input budget is 650 ps because lane 2's chains enter on the west
-edge, 173 um from its scan pins; at 550 ps they missed by 43.6 ps (``top-r2``). The scan budgets are
-timed at the 1 ns functional period, as the limits give every port a functional budget.
+Every budget holds in ``u_lane0``, ``u_lane1`` and ``u_lane3``. ``u_lane2`` misses at SS on
+``scan_in[7]`` (-9.5 ps); it held with +54.8 ps in the build of f22eb4c (``top-r3``). Every budget holds
+at FF. The scan input budget is 650 ps because lane 2's chains enter on the west edge, 173 um from its
+scan pins; at 550 ps they missed by 43.6 ps (``top-r2``). The scan budgets are timed at the 1 ns
+functional period, as the limits give every port a functional budget.
 
 Hold at a lane input is checked from the lane's mean clock arrival with no outside delay, so the top
 must not change a lane input before that arrival. Flat timing from cfc0ffd checks this in all four
-copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r3`` the earliest change came
-11.5 ps after it at FF (``u_lane1``).
+copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r5`` the earliest change came
+8.5 ps after it at FF (``u_lane1``).
 
 The views are timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. A stronger
 load must be buffered outside the block.
@@ -270,10 +270,10 @@ README gives the runs they come from.
   contexts) takes 20 to 25 cycles instead of 16, and the block then accepts 2.0 descriptors per cycle.
   A chip that issues ``CONTEXT_CLEAR`` of all destinations under full load should expect this.
 - At exactly 16-byte records the block sustains 3.938 descriptors per cycle, not 4.
-- In the ``make signoff`` build of 6d0e304 the lane misses setup at SS by 8.7 ps and hold at FF by
-  11.2 ps, both on its inputs, and the top misses setup at SS by 34.1 ps on a frame-buffer SRAM's write
-  data (an estimate on the SRAM's typical-only view). The top's edge at nine input pins of ``u_lane3``
-  exceeds the 150 ps that the lane's views allow.
-- Flat timing across both levels misses setup by 34.1 ps on that SRAM path and passes hold at both
-  corners. The lane budgets of ``u_lane2`` and ``u_lane3`` miss at SS (table above). The skew across both
-  levels, the tap spread, the insertion delay and cross-boundary hold pass (85.4 ps at SS).
+- In the ``make signoff`` build of bdc0136 the lane misses setup at SS by 6.9 ps inside the lane and
+  hold at FF by 1.4 ps on one scan input, and its clock slew reaches 68.8 ps at TT on one leaf. The top
+  misses setup at SS by 7.5 ps on ``u_lane3``'s descriptor inputs and hold at FF by 0.6 ps, and its edge
+  at one input pin of ``u_lane2`` is 150.4 ps against the 150 ps that the lane's views allow.
+- Flat timing across both levels misses setup by 7.0 ps at SS and hold by 0.6 ps at FF, on the paths
+  above. The scan input budget of ``u_lane2`` misses at SS (table above). The skew across both levels
+  (85.9 ps at SS, 63.4 ps at FF), the tap spread, the insertion delay and cross-boundary hold pass.

@@ -540,6 +540,87 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - not routed
      - not routed
      - spread 63.4 ps, latest 36.9 ps after the median
+   * - ``top-r3e``
+     - 7711953 (no BUFx2 in the ECO's slew repair), the ECO alone on ``top-r3``'s routed database, 6 threads
+     - ECO and its route; not signed off (runs/top_eco_estimate.rst)
+     - -33.2 ps after the ECO (flow), ``ready_q`` and ``u_lane3`` inputs
+     - -300.4 ps (flow)
+     - +2.5 ps after the ECO (flow)
+     - 0 (global)
+     - 0 after the ECO's route
+     - legalisation moved cells up to 63.6 um
+   * - ``lane-r5``
+     - bdc0136, ``make signoff`` from a fresh clone in an emptied build folder, 8 threads; the clone was stopped once and brought to bdc0136 when the top began, and the lane's ECO ran again, as the stamp of its scripts had changed
+     - GDS, full sign-off (runs/signoff_lane_r5.txt): OPEN on slack, clock slew and the bench rows
+     - -79.3 ps routed before the ECO; -7.3 ps after it (flow); -6.9 ps at sign-off (SS), 5 endpoints inside the lane
+     - -20.1 ps (flow); -18.1 ps at sign-off
+     - -17.6 ps before the ECO; -0.6 ps after it (flow); -1.4 ps at sign-off (FF), ``scan_in[14]``
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 12,864 cells; port-register skew 37.4 ps, clock slew 68.8 ps at TT (fails), drop 0.36%, hold cells 0.88%, SLVT 21.1%
+   * - ``top-r5``
+     - bdc0136, as ``lane-r5``, on the views of ``lane-r5``, 12 threads
+     - GDS, full sign-off (runs/signoff_top_r5.txt), flat timing and clock report with ``lane-r5``: fails a stale pending row and one lane input slew, open on slack
+     - -40.3 ps routed before the ECO; -4.1 ps after it (flow); -7.5 ps at sign-off (SS), 3 endpoints, ``u_lane3`` inputs
+     - -2,033.7 ps before the ECO; -4.1 ps after it (flow); -9.1 ps at sign-off
+     - -1.0 ps before the ECO; -0.6 ps after it (flow) and at sign-off (FF), 1 endpoint
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 59,014 cells; drop 1.70%; clock slew 48.2 ps; skew 63.1 ps, port skew 34.7 ps; tap spread 7.2 ps, skew over both levels 85.9 ps at SS and 63.4 ps at FF (pass), insertion 456.4 ps; flat setup -7.0 ps, hold -0.6 ps (FF)
+   * - ``lane-r5b``
+     - 4bbf3b4 (estimate report with data and clock arrivals), the ECO alone on ``lane-r5``'s routed database, 4 threads
+     - ECO and its route; not signed off (runs/top_eco_estimate.rst)
+     - -7.3 ps after the ECO (flow), the same as ``lane-r5``
+     - -20.1 ps (flow)
+     - -0.6 ps (flow)
+     - 0 (global)
+     - 0 after the ECO's route
+     - 
+   * - ``lane-r5c``
+     - as ``lane-r5b``, two ECO rounds
+     - stopped in the second round's setup repair: signal 11 in estimateSlewsAfterBufferRemoval
+     - -7.3 ps after the first round (flow)
+     - -20.1 ps (flow)
+     - -0.6 ps (flow)
+     - 
+     - 
+     - 
+   * - ``lane-r5d``
+     - 650e78b without the skip of buffer removal (a second repair pass on legal positions), one round
+     - stopped by hand during its detailed route, to keep memory for the top's route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``lane-r5e``
+     - 650e78b (second repair pass on legal positions, no buffer removal), two ECO rounds
+     - first round routed; the second stopped in its slew repair on RSZ-0074 (no tree from the global route for one net)
+     - -1.1 ps after the first round (flow)
+     - -1.1 ps (flow)
+     - -2.4 ps (flow)
+     - 0 (global)
+     - 
+     - second pass: 10 new or resized cells
+   * - ``top-r5b``
+     - 650e78b, the ECO alone on ``top-r5``'s routed database, 8 threads
+     - ECO and its route; not signed off (runs/top_eco_estimate.rst)
+     - +5.9 ps after the ECO (flow)
+     - 0.0 ps (flow)
+     - +0.2 ps after the ECO (flow)
+     - 0 (global)
+     - 0 after the ECO's route
+     - second pass: 24 new or resized cells, largest move 0.5 um; skew over both levels 82.0 ps at SS (flow)
+   * - ``lane-cts-r6``
+     - 0efe6c9 (buffers with an open output taken as dummy loads), the lane's tree stage and global route on ``lane-r5``'s placement
+     - global route, no overflow (runs/lane_clock_leaf.rst)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - worst register clock pin 46.2 ps at global route (88.3 ps in ``lane-r5``)
 
 Records of the runs that decided something:
 
@@ -571,5 +652,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` and ``top_routed.png`` from ``lane-r3`` and ``top-r3`` (drawn by
+``lane_routed.png`` and ``top_routed.png`` from ``lane-r5`` and ``top-r5`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).

@@ -102,6 +102,49 @@ stays within 20 ps of the median (one buffer of 24.8 ps in trial ``root``), then
 each gate whose registers' mean lies more than 12 ps before the median, measured again after each
 round (six buffers in trial ``root``).
 
-The lanes' earliest registers stand 45 ps before their mean, and the tap delay leaves the top 17.8 ps
-after the lanes at SS and 9.1 ps before them at FF, so the skew across both levels is expected at about
-37 + 45 + 18 = 100 ps at SS. That estimate is not a result; the next ``make signoff`` build measures it.
+The lanes' earliest registers stand 45 ps before their mean, and matching mean arrivals left the top
+17.8 ps after the lanes at SS and 9.1 ps before them at FF, so this fix alone would leave the skew across
+both levels near 100 ps at SS. The ECO therefore sets the tap delay for the least skew over both
+levels at the worse corner (htree_balance.tcl), with the lanes' earliest and latest registers taken
+from a latency view that now carries them. On ``top-r3d``'s routed database that estimate read
+116.3 ps at SS, against 115.1 ps in the clock report.
+
+Result
+------
+
+In the ``make signoff`` build of bdc0136 (``top-r5`` with ``lane-r5``) the tree stage removed one delay
+buffer and added four gate buffers (spread 62.4 ps on placed wires), and the ECO removed one tap delay
+buffer:
+
+::
+
+   htree: ECO, lanes -32.2 ps after the top's registers at the slow corner, skew over both levels 113.4 ps
+   htree: ECO, worst skew 113.4 ps, 76.9 ps without htree_top_delay_1
+   htree: after the ECO, extracted, slow corner: top registers 418.4 ps, lane registers 413.0 ps, skew over both levels 82.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-r3``
+     - ``top-r5``
+   * - skew over both levels, SS (clock report)
+     - 115.1 ps (fails)
+     - 85.9 ps
+   * - skew over both levels, FF
+     - 74.2 ps
+     - 63.4 ps
+   * - insertion, SS
+     - 487.0 ps
+     - 456.4 ps
+   * - top's own skew (sign-off)
+     - 98.8 ps
+     - 63.1 ps
+   * - port-register skew (sign-off)
+     - 53.2 ps (fails)
+     - 34.7 ps
+   * - tap spread, SS
+     - 5.2 ps
+     - 7.2 ps
+
+The clock report passes at both corners, and the top's port-register skew passes.
