@@ -4,58 +4,30 @@
 # whose registers' mean arrival lies more than half a buffer's delay before the median of the level's
 # registers gets a buffer after its gate, one per round, measured again after each round.
 
-proc gated_registers {net} {
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match DFF* $master] || [string match SDF* $master]} {
-      lappend registers $inst
-    } elseif {[string match BUF* $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend registers {*}[gated_registers [$output getNet]]
-      }
-    }
-  }
-  return $registers
-}
+source [file join [file dirname [info script]] gate_skew.tcl]
 
 proc clock_arrival {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
 
-proc gate_delay_buffer {block gate name} {
-  set output [$gate findITerm GCLK]
-  set net [$output getNet]
-  set inner [odb::dbNet_create $block ${name}_net]
-  $inner setSigType CLOCK
-  $output disconnect
-  $output connect $inner
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  set box [$gate getBBox]
-  $buffer setLocation [$box xMax] [$box yMin]
-  $buffer setOrient [$gate getOrient]
-  $buffer setPlacementStatus PLACED
-  $buffer setSourceType TIMING
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
+# registers of a clock at the level, their arrivals in ps, sorted
+proc level_arrivals {clock} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [lsort -real $arrivals]
 }
 
 proc balance_gated_branches {block clock rounds} {
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set arrivals {}
-    foreach pin [get_pins -hierarchical */CLK] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set master [[$inst getMaster] getName]
-      if {![string match DFF* $master] && ![string match SDF* $master]} continue
-      if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    set arrivals [lsort -real $arrivals]
+    set arrivals [level_arrivals $clock]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
     puts [format "gate_balance: round %d, %d registers, median %.1f ps, spread %.1f ps" \
@@ -66,7 +38,7 @@ proc balance_gated_branches {block clock rounds} {
       if {![string match ICG* [[$gate getMaster] getName]]} continue
       set output [$gate findITerm GCLK]
       if {[$output getNet] eq "NULL"} continue
-      set registers [gated_registers [$output getNet]]
+      set registers [branch_registers [$output getNet]]
       if {![llength $registers]} continue
       set sum 0.0
       foreach inst $registers { set sum [expr {$sum + [clock_arrival $inst]}] }
@@ -98,22 +70,14 @@ proc shorten_root_delay {block clock} {
       set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
       if {[llength $loads] != 1} continue
       if {[string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} continue
-      set registers [gated_registers [[$inst findITerm Y] getNet]]
+      set registers [branch_registers [[$inst findITerm Y] getNet]]
       if {[llength $registers] < 50} continue
       set last $inst
       break
     }
     if {$last eq ""} break
 
-    set arrivals {}
-    foreach pin [get_pins -hierarchical */CLK] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set master [[$inst getMaster] getName]
-      if {![string match DFF* $master] && ![string match SDF* $master]} continue
-      if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    set arrivals [lsort -real $arrivals]
+    set arrivals [level_arrivals $clock]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     set latest [lindex $arrivals end]
     set sum 0.0

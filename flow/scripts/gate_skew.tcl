@@ -72,10 +72,9 @@ proc gate_net_load {net} {
 
 # The buffer goes after the gate, so that the net into the gate keeps its extracted parasitics and
 # the gate's enable check stays as it was.
-proc gate_delay_insert {block gate index} {
+proc gate_delay_buffer {block gate name} {
   set output [$gate findITerm GCLK]
   set net [$output getNet]
-  set name eco_gate_delay_$index
   set inner [odb::dbNet_create $block ${name}_net]
   $inner setSigType CLOCK
   $output disconnect
@@ -88,6 +87,11 @@ proc gate_delay_insert {block gate index} {
   $buffer setSourceType TIMING
   [$buffer findITerm A] connect $inner
   [$buffer findITerm Y] connect $net
+  return [list $buffer $net $inner]
+}
+
+proc gate_delay_insert {block gate index} {
+  lassign [gate_delay_buffer $block $gate eco_gate_delay_$index] buffer net inner
   gate_net_load $inner
   gate_net_load $net
   return [list $buffer $net $inner]

@@ -214,6 +214,20 @@ proc repair_on_models {block} {
   }
 }
 
+# every placed cell locked, with each cell's master, so that legalisation moves only what changes
+proc lock_placed {block} {
+  set masters [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return [list $masters $locked]
+}
+
 # Only new and resized cells move in legalisation. They keep a site clear on each side: placed
 # without it, about 240 new cells left the detailed router at 32 to 92 markers after 18 passes.
 proc legalize_changed {block masters locked round pass} {
@@ -246,15 +260,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$htree} { report_htree "round $round, extracted" }
 
   remove_fillers
-  set masters [dict create]
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  lassign [lock_placed $block] masters locked
   if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
@@ -280,15 +286,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # legal positions, and only the cells that the second pass adds or resizes move again.
   repair_on_models $block
   legalize_changed $block $masters $locked $round first
-  set masters [dict create]
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  lassign [lock_placed $block] masters locked
   annotate_new_nets $block
   repair_on_models $block
   set repaired_slack [endpoint_slacks 300]
