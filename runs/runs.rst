@@ -612,6 +612,15 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0 (global)
      - 0 after the ECO's route
      - second pass: 24 new or resized cells, largest move 0.5 um; skew over both levels 82.0 ps at SS (flow)
+   * - ``lane-r5f``
+     - f52d224 (the scripts after the clean-up of gate_balance.tcl and route_eco.tcl), the ECO alone on ``lane-r5``'s routed database, one round, 4 threads
+     - ECO and its route; not signed off (runs/top_eco_estimate.rst)
+     - -1.1 ps after the ECO (flow), as the first round of ``lane-r5e``
+     - -1.1 ps (flow)
+     - -2.4 ps (flow)
+     - 0 (global)
+     - 0 after the ECO's route
+     - ``rec_data[188]`` +35.5 ps repaired, -1.1 ps routed
    * - ``lane-cts-r6``
      - 0efe6c9 (buffers with an open output taken as dummy loads), the lane's tree stage and global route on ``lane-r5``'s placement
      - global route, no overflow (runs/lane_clock_leaf.rst)

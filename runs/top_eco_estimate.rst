@@ -127,3 +127,9 @@ arrival grew and the clock did not:
 The path passes a BUFx4f that the ECO's slew repair added (``u_compress/wire3962``) between a BUFx2
 at x = 53.7 um and an OR3x1 at x = 6.7 um, and then a chain of four BUFx2 from the placement's
 fanout repair. The inputs, whose paths the ECO did not change, lost about 3 ps.
+
+The second repair pass on legal positions does not explain the lane's loss: the lane's legalisation
+moved cells by at most 4.6 um, and with the pass (``lane-r5f``, the scripts of f52d224, one round) the
+same endpoint still read +35.5 ps repaired and -1.1 ps routed (data 1177.8 ps repaired, 1208.3 ps
+routed), while the worst slack went from -7.3 to -1.1 ps and hold from -0.6 to -2.4 ps. Where the
+30 ps on this path come from is not found.
