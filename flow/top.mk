@@ -38,7 +38,8 @@ $(TOP_BUILD)/1_synth.v: $(STAMPS)/top-synth.sha
 	cp $(TOP_BUILD)/1_2_yosys.v $@
 
 # the netlist joined to the lane's and the SRAMs' views
-$(eval $(call content_stamp,top-link,$(TOP_SDC_PARTS) $(TOP_LANE_VIEWS)))
+# the flow's constraints read the lane's latency tables and use the H-tree script's procedures
+$(eval $(call content_stamp,top-link,$(TOP_SDC_PARTS) $(TOP_LANE_VIEWS) $(TOP_LANE_DIR)/hcp_lane_slow.latency $(TOP_LANE_DIR)/hcp_lane_fast.latency $(TOP_SCRIPTS)/htree_balance.tcl))
 $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.v $(STAMPS)/top-link.sha
 	$(TOP_FLOW) do-1_synth
 
