@@ -206,7 +206,10 @@ Every budget holds in ``u_lane0``, ``u_lane1`` and ``u_lane3``. ``u_lane2`` miss
 ``scan_in[7]`` (-9.5 ps); it held with +54.8 ps in the build of f22eb4c (``top-r3``). Every budget holds
 at FF. The scan input budget is 650 ps because lane 2's chains enter on the west edge, 173 um from its
 scan pins; at 550 ps they missed by 43.6 ps (``top-r2``). The scan budgets are timed at the 1 ns
-functional period, as the limits give every port a functional budget.
+functional period, as the limits give every port a functional budget. The lane view times a scan input
+against the lane's inner path, which leaves about 70 ps more than the budget, so the top's flow puts
+a path delay to the budget on each lane scan input (runs/top_lane_budget.rst). Sign-off times the
+view's own check, and flat timing the budget.
 
 Hold at a lane input is checked from the lane's mean clock arrival with no outside delay, so the top
 must not change a lane input before that arrival. Flat timing from cfc0ffd checks this in all four

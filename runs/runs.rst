@@ -630,6 +630,15 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0
      - not routed
      - worst register clock pin 46.2 ps at global route (88.3 ps in ``lane-r5``)
+   * - ``top-p6``
+     - 016ff8a (lane clock lead from the view before the tree, path delays to the lane scan input budget), the top from linking to global route on ``top-r5``'s netlist and lane views, 6 threads
+     - global route and its repair (runs/top_lane_budget.rst)
+     - +0.1 ps after the repair at global route
+     - 0 ps
+     - +6.1 ps
+     - 0
+     - not routed
+     - placement -62.2 ps with the lanes timed where the tree puts them (``top-r5``: -40.2 ps with the lanes 68 ps late)
 
 Records of the runs that decided something:
 
@@ -654,6 +663,7 @@ Records of the runs that decided something:
 - Lane clock leaf across the header SRAM (``lane_clock_leaf.rst``, ``lane-r4``).
 - The top ECO's estimate against the routed result (``top_eco_estimate.rst``, ``top-r3d``).
 - Spread of the top's clock arrivals (``top_clock_spread.rst``, ``top-cts-*``).
+- Lane scan input budget and the lane clock before the tree (``top_lane_budget.rst``, ``top-p6``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
