@@ -90,4 +90,6 @@ The clock pins' slew on global-route parasitics, read the same way on both (the 
      - 1 of 2,709 (``u_compress/u_stage5_gate`` clock input, 62.1 ps; 65.3 ps in ``lane-r5``, which
        passed at TT there)
 
-The change is not yet in a full build.
+The change went into the ``make signoff`` build of 016ff8a (run ``lane-r6``). Sign-off reads the
+clock slew there at 33.8 ps at TT, on ``u_compress/stage5_header[32]``, with none of the 2,698 clock
+pins over 60 ps (68.8 ps in ``lane-r5``). The class is closed, and its pending row is removed.
