@@ -474,3 +474,50 @@ skew needs the lane's earliest and latest register arrival in its latency tables
 ``top-h`` routed to 0 markers in 65 minutes. Its setup before an ECO is -58.8 ps at SS (``top-v2``:
 -38.3 ps), with the top's registers later than the lanes. Not run on ``top-h``: the ECO stage, sign-off,
 flat timing and the clock report.
+
+Far registers on a leaf
+=======================
+
+Sign-off of ``top-r6`` (the build of 016ff8a) failed the clock slew at TT on two pins:
+
+::
+
+   fail slew/func/TT: 62.324 ps (at most 60), u_framebuf/g_entry[4].data[231]$_DFF_P_/CLK; 2 of 8837 pins over
+
+Their leaf buffer, a BUFx8 on ``u_framebuf/g_entry[4].entry_clk`` at (111.4, 23.5) um, drives nine
+registers within 6 um and these two at (127.3, 25.7) and (137.6, 8.1) um, so its net carries 16.6 fF of
+wire and the far branch reaches 60.9 and 62.3 ps while the near pins read 29 ps. The two registers stood
+there from the tree stage on (``4_cts.odb``). The leaf moves take a leaf buffer to the median of its
+registers, which leaves an outlier where it is. The gate's own leaves include one at (151.8, 9.2) um
+with four registers, 15 um from ``data[201]``.
+
+Fix (clock_leaves.tcl, ``rehang_far_registers``): after the leaf buffers move, a register more than
+12 um from its leaf buffer moves to the nearest leaf below the same clock gate (or the same root), when
+that leaf's buffer is at least 8 um nearer and drives fewer than 12 registers; the leaves are then
+centred again. The top's tree stage, run again on ``top-r6``'s placement with it (``top-cts-r7``,
+4 threads), moved 284 registers and went on through global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-r6``
+     - ``top-cts-r7``
+   * - worst register clock pin after the tree, placement parasitics, slow corner
+     - 45.4 ps (``u_merge/vector_data[95]``)
+     - 40.1 ps (``u_merge/g_input[1].units[2]``)
+   * - setup WNS and TNS after the tree stage's repair
+     - -13.5 ps, -17.7 ps
+     - -4.9 ps, -6.2 ps
+   * - hold after the tree stage's repair
+     - +2.9 ps
+     - +1.7 ps
+   * - setup after the repair at global route
+     - -5.2 ps, 2 endpoints (``scan_en`` into clock gates, flow only)
+     - +0.1 ps, none
+   * - hold after the repair at global route
+     - +2.4 ps
+     - +6.0 ps
+
+The figure that failed, the slew at TT on extracted wires, is not read until a routed run. The change is
+in no full build yet, and the lane's tree stage does not use it.

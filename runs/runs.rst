@@ -639,6 +639,24 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0
      - not routed
      - placement -62.2 ps with the lanes timed where the tree puts them (``top-r5``: -40.2 ps with the lanes 68 ps late)
+   * - ``lane-r6m40``
+     - ``ECO_SETUP_MARGIN=40``, the ECO alone on ``lane-r6``'s routed database, 3 threads
+     - ECO and its route; not signed off (runs/top_eco_estimate.rst)
+     - +8.1 ps after the ECO (flow)
+     - 0 ps (flow)
+     - -5.9 ps after the ECO (flow)
+     - 0 (global)
+     - 0 after the ECO's route
+     - ``rec_data[188]`` +55.0 ps repaired, +10.1 ps routed
+   * - ``top-cts-r7``
+     - far registers moved to a nearer leaf of the same gate (clock_leaves.tcl), the top's tree stage and global route on ``top-r6``'s placement, 4 threads
+     - global route and its repair (runs/clock_trees.rst)
+     - -4.9 ps after the tree stage; +0.1 ps after the repair at global route
+     - 0 ps
+     - +6.0 ps
+     - 0
+     - not routed
+     - 284 registers moved; worst register clock pin after the tree 40.1 ps on placement parasitics (``top-r6``: 45.4 ps)
 
 Records of the runs that decided something:
 
@@ -664,6 +682,8 @@ Records of the runs that decided something:
 - The top ECO's estimate against the routed result (``top_eco_estimate.rst``, ``top-r3d``).
 - Spread of the top's clock arrivals (``top_clock_spread.rst``, ``top-cts-*``).
 - Lane scan input budget and the lane clock before the tree (``top_lane_budget.rst``, ``top-p6``).
+- Far registers on a top clock leaf (``clock_trees.rst``, ``top-cts-r7``) and the lane ECO's setup
+  margin against the reroute (``top_eco_estimate.rst``, ``lane-r6m40``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the

@@ -133,3 +133,53 @@ moved cells by at most 4.6 um, and with the pass (``lane-r5f``, the scripts of f
 same endpoint still read +35.5 ps repaired and -1.1 ps routed (data 1177.8 ps repaired, 1208.3 ps
 routed), while the worst slack went from -7.3 to -1.1 ps and hold from -0.6 to -2.4 ps. Where the
 30 ps on this path come from is not found.
+
+In the build of 016ff8a (``lane-r6``) the ECO's estimate report reads the same kind of loss on two
+paths, with the clock unchanged:
+
+::
+
+   endpoint                                        slack    routed      data    routed     clock    routed
+   u_compress/stage5_difference[63]$_DFF_P_/D       21.5      -3.9    1219.1    1242.3     303.5     301.1
+   u_rec_fifo/rec_data[188]$_DFF_P_/D               47.9      11.2    1165.1    1195.0     302.4     302.2
+
+The routed path to ``stage5_difference[63]`` runs through weak cells that drive long nets, so a few
+femtofarads more in the reroute cost tens of picoseconds. It starts with a hold delay cell on the
+register's output, ahead of the inverter that also feeds the context bypass:
+
+::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        1    7.9  149.5  181.5  560.1 v u_compress/hold3538/Y (HB4xp67_ASAP7_75t_R)
+        3    8.5  154.8  117.9  684.0 ^ u_compress/_2927_/Y (INVx1_ASAP7_75t_R)
+        2   15.6  247.1  125.0  867.1 ^ u_ctx_lookup/_5864_/Y (AO21x1_ASAP7_75t_R)
+
+The ECO routes every data net again (route_eco.tcl gives the reason), so each net's extracted load
+changes, and on these drivers the change is large. The ECO's setup margin in the lane was 20 ps, and
+the first path was repaired to +21.5 ps, just over it, before the reroute took 23 ps.
+
+Trial ``lane-r6m40`` ran the lane's ECO alone on ``lane-r6``'s routed database with a setup margin of
+40 ps (``ECO_SETUP_MARGIN=40``, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow timing after the ECO
+     - ``lane-r6`` (20 ps margin)
+     - ``lane-r6m40`` (40 ps margin)
+   * - setup WNS at SS
+     - -3.9 ps
+     - +8.1 ps
+   * - setup TNS
+     - -3.9 ps
+     - 0 ps
+   * - hold WNS at FF
+     - -4.7 ps
+     - -5.9 ps
+   * - ``rec_data[188]``, repaired and routed
+     - +47.9 ps, +11.2 ps
+     - +55.0 ps, +10.1 ps
+
+The wider margin closes the lane's setup in the flow's timing, and hold gets 1.2 ps worse on the
+lane's inputs, the class of runs/lane_inputs_window.rst. The record FIFO paths still lose about 40 ps
+in the reroute. The margin is not in a full build and was not signed off.

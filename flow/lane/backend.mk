@@ -15,8 +15,9 @@ export CAP_MARGIN = 20
 
 # route ECO with extracted parasitics: rounds of repair and detailed routing, and the margins
 # that cover the difference between the repaired and the rerouted wires. Setup repaired to +10.6 ps
-# read -5.7 ps once rerouted in lane-r3 and -10.9 ps in lane-r3b, on the record FIFO's write data,
-# so setup is repaired with 20 ps.
+# read -5.7 ps once rerouted in lane-r3 and -10.9 ps in lane-r3b, on the record FIFO's write data.
+# With 20 ps, lane-r6 lost 23 ps on a path of weak drivers and 37 ps on the record FIFO's write data
+# in the reroute, and missed by 3.9 ps; with 40 ps the same ECO ended at +8.1 ps (lane-r6m40).
 export ECO_ROUNDS = 1
 export ECO_HOLD_MARGIN = 12
-export ECO_SETUP_MARGIN = 20
+export ECO_SETUP_MARGIN = 40

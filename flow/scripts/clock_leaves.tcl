@@ -212,3 +212,78 @@ proc pull_tied_registers {block} {
   }
   puts "clock_leaves: $moved registers with a tied data input moved to their leaf buffer"
 }
+
+# The tree builder's clusters can take in a register far from the rest: in top-r6 the leaf of
+# u_framebuf/g_entry[4].entry_clk at (111.4, 23.5) um served nine registers within 6 um and data[201]
+# 41 um away, and that branch gave data[201] and data[231] 62.3 ps of slew at TT against 60. A register
+# more than 12 um from its leaf buffer moves to the nearest leaf below the same clock gate, or the same
+# root, when that leaf's buffer is at least 8 um nearer and drives fewer than 12 registers.
+proc is_dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {[regexp {^(INV|CKINV|BUF)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
+proc gate_leaves {net} {
+  set driver [net_driver $net]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} break
+    set net $input
+    set driver [net_driver $net]
+  }
+  return [branch_leaves $net]
+}
+
+proc leaf_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend registers $iterm
+    } elseif {![is_dummy_load $inst]} {
+      return ""
+    }
+  }
+  return $registers
+}
+
+proc centre_distance {inst x y} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+proc rehang_far_registers {block} {
+  set unit [$block getDbUnitsPerMicron]
+  set far [expr {12 * $unit}]
+  set gain [expr {8 * $unit}]
+  set room 12
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set registers [leaf_registers $net]
+    set leaves ""
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] - x y
+      set distance [centre_distance $driver $x $y]
+      if {$distance <= $far} continue
+      if {$leaves eq ""} { set leaves [lsearch -all -inline -not -exact [gate_leaves $net] $net] }
+      set best ""
+      foreach leaf $leaves {
+        set other [net_driver $leaf]
+        if {$other eq "" || [llength [leaf_registers $leaf]] >= $room} continue
+        set other_distance [centre_distance $other $x $y]
+        if {$best eq "" || $other_distance < [lindex $best 0]} { set best [list $other_distance $leaf] }
+      }
+      if {$best eq "" || [lindex $best 0] + $gain > $distance} continue
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      puts [format "clock_leaves: %s moved from leaf %s (%.1f um) to leaf %s (%.1f um)" [[$iterm getInst] getName] \
+        [$net getName] [expr {double($distance) / $unit}] [[lindex $best 1] getName] [expr {double([lindex $best 0]) / $unit}]]
+      incr moved
+    }
+  }
+  puts "clock_leaves: $moved registers moved to a nearer leaf below the same gate"
+}

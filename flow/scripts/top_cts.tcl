@@ -36,6 +36,8 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 hang_stray_sinks $block
 pull_tied_registers $block
 centre_clock_leaves $block
+rehang_far_registers $block
+centre_clock_leaves $block
 gates_to_loads $block
 detailed_placement
 global_connect
