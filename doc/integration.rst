@@ -188,33 +188,32 @@ Lane port budgets
 -----------------
 
 Each lane's constraints give its ports a budget outside the lane, counted from the lane's mean clock
-arrival like the block's own. Flat timing of both routed levels (runs ``top-r5`` and ``lane-r5``, the
-``make signoff`` build of bdc0136) reads how much of each budget the top uses in all four placed copies.
+arrival like the block's own. Flat timing of both routed levels (runs ``top-r6`` and ``lane-r6``, the
+``make signoff`` build of 016ff8a) reads how much of each budget the top uses in all four placed copies.
 The table gives the worst margin over the four lanes, at SS and at FF.
 
 =============================================  ==========  =============================  ================
 lane ports                                     budget      margin at SS                   margin at FF
 =============================================  ==========  =============================  ================
-``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +8.3 ps (``u_lane3``)          +320.1 ps
-``rec_ready`` input                            550 ps      +227.0 ps                      +374.5 ps
-``scan_in`` inputs                             650 ps      -9.5 ps (``u_lane2``)          +103.6 ps
-``desc_ready``, ``rec_*`` outputs              600 ps      +214.4 ps                      +352.1 ps
-``scan_out`` outputs                           550 ps      +45.2 ps                       +64.5 ps
+``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +22.6 ps (``u_lane3``)         +333.8 ps
+``rec_ready`` input                            550 ps      +272.5 ps                      +402.7 ps
+``scan_in`` inputs                             650 ps      +18.7 ps (``u_lane2``)         +118.8 ps
+``desc_ready``, ``rec_*`` outputs              600 ps      +229.4 ps                      +379.5 ps
+``scan_out`` outputs                           550 ps      +45.7 ps                       +66.2 ps
 =============================================  ==========  =============================  ================
 
-Every budget holds in ``u_lane0``, ``u_lane1`` and ``u_lane3``. ``u_lane2`` misses at SS on
-``scan_in[7]`` (-9.5 ps); it held with +54.8 ps in the build of f22eb4c (``top-r3``). Every budget holds
-at FF. The scan input budget is 650 ps because lane 2's chains enter on the west edge, 173 um from its
-scan pins; at 550 ps they missed by 43.6 ps (``top-r2``). The scan budgets are timed at the 1 ns
-functional period, as the limits give every port a functional budget. The lane view times a scan input
-against the lane's inner path, which leaves about 70 ps more than the budget, so the top's flow puts
-a path delay to the budget on each lane scan input (runs/top_lane_budget.rst). Sign-off times the
-view's own check, and flat timing the budget.
+Every budget holds in all four copies at both corners. ``u_lane2``'s scan inputs, which missed by
+9.5 ps in ``top-r5``, hold with +18.7 ps. The scan input budget is 650 ps because lane 2's chains enter
+on the west edge, 173 um from its scan pins; at 550 ps they missed by 43.6 ps (``top-r2``). The scan
+budgets are timed at the 1 ns functional period, as the limits give every port a functional budget.
+The lane view times a scan input against the lane's inner path, which leaves about 70 ps more than the
+budget, so the top's flow puts a path delay to the budget on each lane scan input
+(runs/top_lane_budget.rst). Sign-off times the view's own check, and flat timing the budget.
 
 Hold at a lane input is checked from the lane's mean clock arrival with no outside delay, so the top
 must not change a lane input before that arrival. Flat timing from cfc0ffd checks this in all four
-copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r5`` the earliest change came
-8.5 ps after it at FF (``u_lane1``).
+copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r6`` the earliest change came
+3.7 ps after it at FF (``u_lane1``).
 
 The views are timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. A stronger
 load must be buffered outside the block.
@@ -273,10 +272,9 @@ README gives the runs they come from.
   contexts) takes 20 to 25 cycles instead of 16, and the block then accepts 2.0 descriptors per cycle.
   A chip that issues ``CONTEXT_CLEAR`` of all destinations under full load should expect this.
 - At exactly 16-byte records the block sustains 3.938 descriptors per cycle, not 4.
-- In the ``make signoff`` build of bdc0136 the lane misses setup at SS by 6.9 ps inside the lane and
-  hold at FF by 1.4 ps on one scan input, and its clock slew reaches 68.8 ps at TT on one leaf. The top
-  misses setup at SS by 7.5 ps on ``u_lane3``'s descriptor inputs and hold at FF by 0.6 ps, and its edge
-  at one input pin of ``u_lane2`` is 150.4 ps against the 150 ps that the lane's views allow.
-- Flat timing across both levels misses setup by 7.0 ps at SS and hold by 0.6 ps at FF, on the paths
-  above. The scan input budget of ``u_lane2`` misses at SS (table above). The skew across both levels
-  (85.9 ps at SS, 63.4 ps at FF), the tap spread, the insertion delay and cross-boundary hold pass.
+- In the ``make signoff`` build of 016ff8a the lane misses setup at SS by 3.9 ps inside the lane and
+  hold at FF by 3.2 ps on one descriptor input. The top meets setup and hold, and its clock slew
+  reaches 62.3 ps at TT on two registers of one frame-buffer leaf.
+- Flat timing across both levels misses setup by 3.9 ps at SS on the lane's path above, in all four
+  copies, and meets hold. Every lane budget holds. The skew across both levels (87.7 ps at SS,
+  61.1 ps at FF), the tap spread, the insertion delay and cross-boundary hold pass.

@@ -630,6 +630,24 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0
      - not routed
      - worst register clock pin 46.2 ps at global route (88.3 ps in ``lane-r5``)
+   * - ``lane-r6``
+     - 016ff8a, ``make signoff`` from a fresh clone of be8611e in an emptied build folder, 8 threads; the clone took 016ff8a (the top's flow constraints) during the lane's ECO and only pending rows and records after that, and the lane's scripts are the same at all of these commits
+     - GDS, full sign-off (runs/signoff_lane_r6.txt): OPEN on slack and the bench rows
+     - -31.9 ps routed before the ECO; -3.9 ps after it (flow); -3.9 ps at sign-off (SS), 1 endpoint, ``stage5_difference[63]``
+     - -779.0 ps before the ECO; -3.9 ps after it (flow); -3.9 ps at sign-off
+     - -3.6 ps before the ECO; -4.7 ps after it (flow); -3.2 ps at sign-off (FF), 3 endpoints, ``desc_data[0]``
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 13,054 placed cells; port-register skew 40.1 ps, clock slew 33.8 ps at TT (passes), drop 0.37%, hold cells 0.89%, SLVT 20.9%
+   * - ``top-r6``
+     - 016ff8a, as ``lane-r6``, on the views of ``lane-r6``, 12 threads; sign-off of the top made make start the top again from linking, as 016ff8a had changed the file list of that stage's stamp; the rerun's placement and tree stages printed the same lines as the first run, it was stopped in global route, and ``make signoff`` ran again on the first run's routed top
+     - GDS, full sign-off (runs/signoff_top_r6.txt), flat timing and clock report with ``lane-r6``: OPEN on the clock slew of two pins, the lane level and the bench rows
+     - -44.2 ps routed before the ECO; +3.6 ps after it (flow); +7.3 ps at sign-off (SS)
+     - -1,803.5 ps before the ECO; 0 ps after it (flow) and at sign-off
+     - -5.9 ps before the ECO; +1.3 ps after it (flow) and at sign-off (FF)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 59,824 placed cells; drop 1.69%; clock slew 62.3 ps at TT on 2 pins (fails); skew 64.5 ps, port skew 27.3 ps; tap spread 9.3 ps, skew over both levels 87.7 ps at SS and 61.1 ps at FF (pass), insertion 452.5 ps; flat setup -3.9 ps (the lane's path), hold +1.3 ps (FF); every lane budget holds at both corners
    * - ``top-p6``
      - 016ff8a (lane clock lead from the view before the tree, path delays to the lane scan input budget), the top from linking to global route on ``top-r5``'s netlist and lane views, 6 threads
      - global route and its repair (runs/top_lane_budget.rst)
@@ -691,5 +709,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` and ``top_routed.png`` from ``lane-r5`` and ``top-r5`` (drawn by
+``lane_routed.png`` and ``top_routed.png`` from ``lane-r6`` and ``top-r6`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).
