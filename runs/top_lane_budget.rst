@@ -82,5 +82,18 @@ buffer SRAM's write data behind a hold delay cell (-17.7 ps) and ``scan_en`` int
 which the flow times and sign-off does not. Global route ends with no violating endpoint, against
 four in ``top-r5``.
 
-``top-p6`` was not routed in detail. Whether the scan budget and the top's setup hold after routing
-and the ECO is read in the next full build.
+``top-p6`` was not routed in detail.
+
+Full build
+----------
+
+Both changes went into the ``make signoff`` build of 016ff8a (``top-r6`` with ``lane-r6``). Flat timing
+there holds every lane budget at both corners; ``u_lane2``'s scan inputs have +18.7 ps at SS
+(``scan_in[8]``), against -9.5 ps in ``top-r5``. Sign-off of the top meets setup with +7.3 ps at SS and
+hold with +1.3 ps at FF (``top-r5``: -7.5 ps and -0.6 ps), and the lane input pin that was 0.4 ps over
+its slew limit is within it.
+
+::
+
+   PASS budget/u_lane2/inputs_650ps: worst scan_in[8], margin 18.7 ps, 16 ports timed, untimed: scan_en
+   PASS  slack        36 of 36 items passed, 463 s
