@@ -299,11 +299,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # (runs/lane_eco.rst). The H-tree's wide-rule nets at the top are the exception: kept while the
   # data nets beside them were routed again, they ended with 21 spacing markers on M6 and M7 at
   # sign-off (top-s), so they are routed again with the data, as in the first route.
+  # The clock nets are found by the timer's trace from the clocks' sources, not by their type, which
+  # top_route_layers.tcl sets to signal on the band's tree and the global router sets back to CLOCK
+  # on its own.
   global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
+  if {![dict size $clock_nets]} { utl::error FLW 943 "no clock nets traced from the constraints' clocks" }
   set wires 0
+  set kept {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getSigType] eq "CLOCK" && ![string match htree_* [$net getName]] && [$net getName] ni $rerouted_clocks} continue
+    set name [$net getName]
+    if {[dict exists $clock_nets $name] && ![string match htree_* $name] && $name ni $rerouted_clocks} {
+      if {[$net getWire] ne "NULL"} { lappend kept $name }
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -311,6 +322,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   puts "route_eco: round $round: $wires wires removed"
+  puts "route_eco: round $round: [llength $kept] clock nets keep their wires: [join [lsort $kept]]"
   detailed_route -output_drc $reports/6_eco_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
