@@ -104,9 +104,10 @@ In ``shift`` both clocks run at 10 ns from the test controller. Inside the block
 scripted H-tree with one tap per lane and a branch for the top logic. At each corner the insertion
 delay is at most 595 ps, the skew at most 100 ps and the four lane taps lie within 20 ps of each other.
 
-``cfg_clk`` needs no phase or frequency relation to ``clk``. Every signal between the two domains crosses
-inside the block through a two-flop synchronizer, so at the chip level the clocks can be declared
-asynchronous. The configuration master must run on ``cfg_clk`` and follow the four-phase handshake.
+``cfg_clk`` needs no phase relation to ``clk``, but its period must be at least twice the ``clk``
+period. Every signal between the two domains crosses inside the block through a two-flop synchronizer,
+so at the chip level the clocks can be declared asynchronous. The configuration master must run on
+``cfg_clk`` and follow the four-phase handshake.
 
 Resets
 ======

@@ -20,11 +20,13 @@ port             dir  width  clock         edge   in reset
 ``rst_n``        in   1      asynchronous  south  active low
 ``descN_data``   in   128    ``clk``       south  ignored
 ``descN_valid``  in   1      ``clk``       south  ignored
-``descN_ready``  out  1      ``clk``       south  low from the second ``clk`` cycle after ``rst_n`` falls
+``descN_ready``  out  1      ``clk``       south  low from the second ``clk`` edge after the first edge that
+                                                  samples ``rst_n`` low
 ``egr_tdata``    out  512    ``clk``       south  meaningful only while ``egr_tvalid`` is high
 ``egr_tkeep``    out  64     ``clk``       south  0 with ``egr_tvalid`` in reset, as given in Resets
 ``egr_tlast``    out  1      ``clk``       south  0 with ``egr_tvalid`` in reset, as given in Resets
-``egr_tvalid``   out  1      ``clk``       south  low from the third ``clk`` cycle after ``rst_n`` falls
+``egr_tvalid``   out  1      ``clk``       south  0 from the third ``clk`` edge after the first edge that
+                                                  samples ``rst_n`` low
 ``egr_tready``   in   1      ``clk``       south  ignored
 ``cfg_clk``      in   1                    east   must run
 ``cfg_rst_n``    in   1      asynchronous  east   active low
@@ -85,8 +87,9 @@ The block keeps a virtual egress queue in units of 32 bits, which counts each ac
 high. Its exact update is given in the section Admission limit of the Jamalpur-HCP specification. When
 ``egr_tready`` was high in cycle t-1 and the queue exceeds ``ADMIT_LIMIT`` (56 units), every
 ``descN_ready`` is low in cycle t. When ``egr_tready`` was low in cycle t-1 the limit does not act.
-Every ``descN_ready`` is also low while an accepted descriptor has waited two cycles or more for its
-lane. A context clear counts as a waiting descriptor of each lane that it clears for six cycles.
+When ``egr_tready`` was high in cycle t-1, every ``descN_ready`` is also low in cycle t while an
+accepted descriptor has waited two cycles or more for its lane. A context clear counts as a waiting
+descriptor of each lane that it clears for six cycles.
 
 Order and latency
 -----------------
@@ -97,7 +100,8 @@ carry no order with respect to each other. A descriptor waits for at most four g
 
 The latency of a record is the cycle of the egress transfer that carries its last unit minus the
 cycle in which its descriptor was accepted. It is 11 cycles for a record that meets no queue and whose
-word is completed or followed at once. The requirement is 16 cycles while ``egr_tready`` is high.
+word is completed or followed at once. The requirement is 16 cycles for a descriptor accepted after a
+cycle with ``egr_tready`` high, while ``egr_tready`` stays high until its record is transferred.
 
 Egress stream
 =============
@@ -156,8 +160,8 @@ address word of its own kind (load or store), and each is judged by its own vali
 - With the header word invalid every group is sent. Otherwise a group is sent when one of its fields
   differs from the header word.
 - With the own address word invalid the full address is sent. Otherwise the difference (address minus
-  stored address, two's complement) is sent when it fits in 32 signed bits, and the full address when it
-  does not.
+  stored address, modulo 2\ :sup:`64`, read as a signed number) is sent when it fits in 32 signed bits,
+  and the full address when it does not.
 
 After the record the header word holds the descriptor's fields and the own address word its address,
 and both are valid. The other address word is neither used nor changed. After a core reset every word of
@@ -183,8 +187,10 @@ The word being filled is the tail. A frame is closed in two cases:
 The deadline is an age (cycles since acceptance) of 14 minus the number of words queued ahead of the
 tail. The flush timer is 1 in the cycle after the tail receives its first unit and counts up until the
 tail is sent. The flush is at the end of the cycle in which either condition holds, and the exact rules
-are in the section Flush of the Jamalpur-HCP specification. A word that is exactly full is held until
-another unit of the same frame follows it or the frame is closed, so a full word can wait one cycle.
+are in the section Flush of the Jamalpur-HCP specification. Whether a vector that reaches the packer
+in the cycle in which the tail is flushed joins that word or starts the next frame is free. A word that
+is exactly full is held until another unit of the same frame follows it or the frame is closed, so a
+full word can wait one cycle.
 
 Configuration port
 ==================
@@ -214,6 +220,8 @@ step   master                                           block
 
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must be stable from the rise of ``cfg_req`` until ``cfg_ack``
 rises. ``cfg_rdata`` is used only for reads. An access takes effect in the core before ``cfg_ack`` rises.
+Outside a core reset, ``cfg_ack`` rises within 5 ``cfg_clk`` cycles and 5 ``clk`` cycles of the
+``cfg_clk`` edge that samples ``cfg_req`` high, and falls within the same time after ``cfg_req`` falls.
 
 Registers
 ---------
@@ -225,12 +233,14 @@ address     name                access       reset       contents
 ==========  ==================  ===========  ==========  ===================================================
 0x0000      ``ID``              read         0x48430001  block identifier and version
 0x0004      ``FLUSH_TIMEOUT``   read, write  5           [2:0] flush timer limit in cycles
-0x0008      ``CONTEXT_CLEAR``   write        none        [8:0] destination, [16] all
+0x0008      ``CONTEXT_CLEAR``   write        none        [8:0] destination, [16] all.
+                                                         Other bits are ignored.
 0x000C      ``FRAME_SEQUENCE``  read         0           [15:0] sequence number of the next frame
 other                           read                     reads 0, writes are ignored and acknowledged
 ==========  ==================  ===========  ==========  ===================================================
 
-``FLUSH_TIMEOUT`` takes a write of 0 as 1 and a write above 5 as 5, and reads back the value in use.
+In ``FLUSH_TIMEOUT`` a write of 0 is taken as 1, and a write whose 32-bit value is above 5 as 5. The
+register reads back the value in use.
 
 A write to ``CONTEXT_CLEAR`` clears the context of the destination in [8:0], in lane destination[1:0].
 With bit 16 set it clears every destination of all four lanes. The register reads 0. Its acknowledge
@@ -245,11 +255,12 @@ clock and then acts synchronously, so its clock must run while it is asserted.
 ================  ====================  ===========================================================
 reset             minimum length        effect at the ports
 ================  ====================  ===========================================================
-``rst_n``         8 ``clk`` cycles      ``descN_ready`` is low from the second cycle after the pin
-                                        falls, and ``egr_tvalid``, ``egr_tkeep`` and ``egr_tlast``
-                                        are 0 from the third, until the core leaves reset. ``descN_ready`` can be high again from
-                                        the eighth ``clk`` edge after the first edge that
-                                        samples the pin high.
+``rst_n``         8 ``clk`` cycles      ``descN_ready`` is low from the second ``clk`` edge after
+                                        the first edge that samples ``rst_n`` low, and
+                                        ``egr_tvalid``, ``egr_tkeep`` and ``egr_tlast`` are 0
+                                        from the third, until the core leaves reset. The first
+                                        descriptor can be accepted at the eighth ``clk`` edge
+                                        after the first edge that samples ``rst_n`` high.
                                         A frame being sent is cut without ``egr_tlast``. Contexts,
                                         the sequence number and ``FLUSH_TIMEOUT`` return to their
                                         reset values, and descriptors not yet sent are lost.
@@ -320,8 +331,8 @@ The table gives the outcome wherever two requests meet on one destination, regis
    * - admission limit against an egress stall
      - While ``egr_tready`` is low the limit does not act, and the stall reaches the ports only once
        the frame buffer and the record FIFOs have filled. From the cycle after ``egr_tready`` returns
-       high the limit acts again, and every ``descN_ready`` stays low while the backlog exceeds 224
-       units.
+       high the limit acts again, and every ``descN_ready`` stays low while the virtual queue exceeds
+       the admission bound (Jamalpur-HCP specification, Admission limit).
    * - write then read of one register, back to back
      - The handshake serializes them, and the read returns the written value (``FLUSH_TIMEOUT``
        clamped to 1 to 5, ``CONTEXT_CLEAR`` as 0).

@@ -97,8 +97,8 @@ word:
 - Header word invalid: every header group is sent. Otherwise a group is sent when any of its fields
   differs from the header word.
 - Own address word invalid: the full 64-bit address is sent. Otherwise the 32-bit difference
-  (address minus the stored address, two's complement) is sent when it fits in 32 signed bits, and the
-  full address when it does not.
+  (address minus the stored address, modulo 2\ :sup:`64`, read as a signed number) is sent when it fits
+  in 32 signed bits, and the full address when it does not.
 
 The write-back sets the header word to the descriptor's fields and the own address word to the
 descriptor's address, and sets both valid bits. The other address word and its valid bit are kept.
@@ -263,6 +263,9 @@ The packer flushes the tail at the end of cycle t when either holds:
 the timer has expired when it is at or above that value. The age rule bounds latency, so the timer is only an
 upper limit on how long a lightly loaded link holds a record.
 
+Whether a vector that reaches the packer in the cycle in which the tail is flushed joins that word or
+starts the next frame is free.
+
 Ingress and arbitration
 -----------------------
 
@@ -330,7 +333,8 @@ five word cycles, and reaches the pins by cycle 16. In ordinary traffic the reco
 units, and the corrections R reach V eight cycles after acceptance, so V rises by 8 units in each of
 those cycles while traffic starts at four per cycle. It reaches about 64 units, which can hold the ports
 for a cycle, and then stays near 0 while records average 16 bytes or less. A burst of full headers at
-four per cycle adds 8 units per cycle and is held after seven cycles. The review's throughput case (four
+four per cycle adds 8 units per cycle, and with the wait charge of 16 units that flowing traffic
+carries it is accepted for six cycles and held in the seventh. The review's throughput case (four
 cycles of 24-unit vectors, then twelve of 8-unit vectors) peaks at 32 units plus the start-up excess,
 which stays under the limit.
 
@@ -348,7 +352,8 @@ drain them. A hold from a wait age of three is not enough: in the bench's case o
 of a stream of full headers, a record then takes 17 cycles.
 
 The hold costs throughput only where one lane receives more than one descriptor per cycle. Descriptors
-to one lane from all four ports enter at 0.8 per cycle, against the lane's one per cycle.
+to one lane from all four ports enter at 0.67 per cycle (four in six cycles), against the lane's one per
+cycle.
 
 Open case
 ~~~~~~~~~
@@ -639,14 +644,15 @@ acknowledge rises and raises ``cfg_ack`` one cycle later.
      - ``FLUSH_TIMEOUT``
      - read, write
      - 5
-     - [2:0] flush timer limit in cycles. Only bits [2:0] of a write are used. A value of 0 is taken as
-       1 and a value above 5 as 5, and the register reads back the value in use.
+     - [2:0] flush timer limit in cycles. A write of 0 is taken as 1, and a write whose 32-bit value is
+       above 5 as 5. The register reads back the value in use.
    * - 0x0008
      - ``CONTEXT_CLEAR``
      - write
      - none
-     - [8:0] destination, [16] all. A write clears the context of that destination in lane
-       destination[1:0], or with bit 16 the contexts of every destination in all four lanes. Reads 0.
+     - [8:0] destination, [16] all. Other bits are ignored. A write clears the context of that
+       destination in lane destination[1:0], or with bit 16 the contexts of every destination in all
+       four lanes. Reads 0.
    * - 0x000C
      - ``FRAME_SEQUENCE``
      - read
@@ -668,8 +674,9 @@ record in the stream shows it.
 The core raises the acknowledge of a ``CONTEXT_CLEAR`` write at the edge at which it sends the clear to
 ``hcp_steer``, which receives it one cycle later and hands it to the lanes three cycles after that (see
 Context clears). ``cfg_ack`` rises at
-least three ``cfg_clk`` cycles after the acknowledge, so the clear has reached the lanes by then, and a
-descriptor accepted after ``cfg_ack`` rises is compressed after the clear.
+least three ``cfg_clk`` cycles after the acknowledge, so the clear has reached the lanes by then, which
+holds while the ``cfg_clk`` period is at least twice the ``clk`` period. A descriptor accepted after
+``cfg_ack`` rises is compressed after the clear.
 
 Clocks and resets
 =================
@@ -687,8 +694,9 @@ no scan flop with an asynchronous reset.
    * - ``rst_n`` alone
      - 8 ``clk`` cycles
      - Clears every pipeline, queue, FIFO, valid flop, stamp, timer and register of the core. Ports
-       accept nothing until the core leaves reset: ``descN_ready`` is low from the second cycle after the
-       pin falls and ``egr_tvalid`` from the third. A frame being sent is cut without ``tlast``. A configuration access
+       accept nothing until the core leaves reset: ``descN_ready`` is low from the second ``clk`` edge
+       after the first edge that samples ``rst_n`` low, and ``egr_tvalid``, ``egr_tkeep`` and
+       ``egr_tlast`` are 0 from the third. A frame being sent is cut without ``tlast``. A configuration access
        that meets it waits until the core leaves reset, and an acknowledge that is already raised stays
        until the request falls. The configuration side keeps running.
    * - ``cfg_rst_n`` alone
@@ -700,8 +708,8 @@ no scan flop with an asynchronous reset.
      - the longer of the two
      - Both effects. The handshake is idle when both have ended.
 
-After ``rst_n`` rises, ``descN_ready`` can be high from the eighth ``clk`` edge after the first edge
-that samples the pin high, once every lane has left its reset (see Ingress and arbitration). ``egr_tkeep`` and ``egr_tlast`` are 0 in reset, and
+The first descriptor can be accepted at the eighth ``clk`` edge after the first edge that samples
+``rst_n`` high, once every lane has left its reset (see Ingress and arbitration). ``egr_tkeep`` and ``egr_tlast`` are 0 in reset, and
 ``egr_tdata`` is not reset.
 
 The minimum lengths cover the two synchronizer stages, the registered reset inside each lane, and the
