@@ -36,6 +36,8 @@ module hcp_tb;
   localparam int GROUPS_MERGE = 1;
   localparam int GROUPS_EXACT = 2;
   localparam int GROUPS_SWITCH = 3;
+  localparam int GROUPS_DRAWN = 4;
+  localparam int GROUPS_FIRST_USE = 5;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -141,6 +143,8 @@ module hcp_tb;
     longint      accept_cycle;
     real         accept_time;
     longint      stall_mark;
+    longint      ready_mark;
+    longint      ready_since;
     int          port;
     int          id;
     int          mark;
@@ -172,6 +176,18 @@ module hcp_tb;
     int          mark;
     int          expect_units;
   } offer_t;
+
+  // one record as it left, for tests that judge records by their acceptance cycle
+  typedef struct packed {
+    longint     accept_cycle;
+    longint     ready_since;
+    int         latency;
+    int         port;
+    logic [8:0] destination;
+    int         units;
+    bit         eligible;
+    bit         ready_before;
+  } record_note_t;
 
   hcp_encoder reference;
   hcp_decoder partner;
@@ -282,6 +298,11 @@ module hcp_tb;
   longint  measured_records;
   longint  measured_units;
   longint  refused_cycles;
+  bit           record_logging;
+  record_note_t record_log [$];
+  int           frame_log [$];
+  int           size_weights [5];
+  int           drawn_full_address;
 
   // parts, each one test on one seed
   typedef string name_list_t [$];
@@ -514,7 +535,7 @@ module hcp_tb;
   endfunction
 
   // a descriptor whose record against the reference context has exactly size units
-  function automatic descriptor_t shaped_descriptor(logic [8:0] destination, int size);
+  function automatic descriptor_t shaped_descriptor(logic [8:0] destination, int size, int full_address = -1);
     context_t context_word;
     descriptor_t descriptor;
     int full;
@@ -535,6 +556,8 @@ module hcp_tb;
       full = 0;
     end else if (size >= 6) begin
       full = 1;
+    end else if (full_address >= 0) begin
+      full = full_address;
     end else begin
       full = chance(30) ? 1 : 0;
     end
@@ -756,6 +779,8 @@ module hcp_tb;
     // The ready of this cycle was decided two edges back, so egress must have been ready since then for the
     // admission limit to have applied.
     entry.stall_mark = stall_ring[(cycle - 3) & 3];
+    entry.ready_mark = stall_ring[(cycle - 2) & 3];
+    entry.ready_since = last_stall_edge + 1;
     entry.port = port;
     entry.id = next_id;
     entry.mark = presented_mark[port];
@@ -943,6 +968,18 @@ module hcp_tb;
       mark_latency[entry.mark] = latency;
       frame_marks.push_back(entry.mark);
     end
+    if (record_logging) begin
+      record_note_t note;
+      note.accept_cycle = entry.accept_cycle;
+      note.ready_since = entry.ready_since;
+      note.latency = latency;
+      note.port = entry.port;
+      note.destination = destination;
+      note.units = int'(record.units);
+      note.eligible = eligible;
+      note.ready_before = stall_count == entry.ready_mark;
+      record_log.push_back(note);
+    end
     if (entry.measured) begin
       measured_records++;
       measured_units += int'(record.units);
@@ -979,6 +1016,9 @@ module hcp_tb;
     if (frame_single_flag && check_single_record_frames && frame_records != 1) begin
       fail($sformatf("frame %0d carries %0d records; with records spaced beyond the flush timer each is its own frame",
                      expected_sequence, frame_records));
+    end
+    if (record_logging) begin
+      frame_log.push_back(frame_units);
     end
     foreach (frame_marks[i]) begin
       mark_frame_units[frame_marks[i]] = frame_units;
@@ -1060,6 +1100,29 @@ module hcp_tb;
     end while (sizes[3] < 2 || sizes[3] > 6);
   endfunction
 
+  // record sizes drawn independently, in sixteenths for 2 to 6 units
+  function automatic int drawn_size();
+    int pick;
+    pick = random_below(16);
+    for (int s = 0; s < 5; s++) begin
+      if (pick < size_weights[s]) begin
+        return s + 2;
+      end
+      pick -= size_weights[s];
+    end
+    return RECORD_UNITS_MAX;
+  endfunction
+
+  // Port p feeds only the context indices 4j + p, so each destination has one port, as warm_destinations uses.
+  function automatic logic [8:0] port_destination(int port, int lane);
+    return {7'(4 * random_below(32) + port), 2'(lane)};
+  endfunction
+
+  // group k sends port p to lane p + k, so each port meets its 128 destinations once in 128 groups
+  function automatic logic [8:0] first_use_destination(int port, int group);
+    return {7'(4 * ((group / 4) % 32) + port), 2'((port + group) & 3)};
+  endfunction
+
   function automatic void plan_group();
     int lanes [4] = '{0, 1, 2, 3};
     int sizes [4];
@@ -1079,6 +1142,12 @@ module hcp_tb;
       end
     end else if (group_pattern == GROUPS_EXACT) begin
       group_sizes(16, sizes);
+    end else if (group_pattern == GROUPS_DRAWN) begin
+      for (int p = 0; p < 4; p++) begin
+        sizes[p] = drawn_size();
+      end
+    end else if (group_pattern == GROUPS_FIRST_USE) begin
+      sizes = '{RECORD_UNITS_MAX, RECORD_UNITS_MAX, RECORD_UNITS_MAX, RECORD_UNITS_MAX};
     end else begin
       group_sizes(chance(25) ? 16 : 15, sizes);
     end
@@ -1088,6 +1157,18 @@ module hcp_tb;
       presented_mark[p] = 0;
       if (group_pattern == GROUPS_SWITCH) begin
         next_data[p] = switch_descriptor(lanes[p], sizes[p], presented_expect[p]);
+        continue;
+      end
+      if (group_pattern == GROUPS_FIRST_USE || group_pattern == GROUPS_DRAWN) begin
+        presented_expect[p] = sizes[p];
+      end
+      if (group_pattern == GROUPS_FIRST_USE) begin
+        next_data[p] = make_descriptor(first_use_destination(p, int'(group_count)), chance(50), random64(), 7'(random64()),
+                                       16'(random64()), 12'(random64()), 19'(random64()));
+        continue;
+      end
+      if (group_pattern == GROUPS_DRAWN) begin
+        next_data[p] = shaped_descriptor(port_destination(p, lanes[p]), sizes[p], drawn_full_address);
         continue;
       end
       if (random_pool.size() != 0) begin
@@ -1800,7 +1881,11 @@ module hcp_tb;
     measured_units = 0;
     refused_cycles = 0;
     frames_size_checked = 0;
+    drawn_full_address = -1;
     wait_drained();
+    record_logging = 0;
+    record_log.delete();
+    frame_log.delete();
     core_resets = 0;
     cfg_reset(RESET_BOTH, CFG_RESET_CYCLES);
   endtask
@@ -3601,6 +3686,383 @@ module hcp_tb;
     finish_run();
   endtask
 
+  // drawn record sizes
+  function automatic void set_size_weights(int weights [5]);
+    int total;
+    total = 0;
+    foreach (weights[s]) begin
+      total += weights[s];
+    end
+    if (total != 16) begin
+      fatal($sformatf("bench: size weights add up to %0d sixteenths", total));
+    end
+    size_weights = weights;
+  endfunction
+
+  function automatic real weights_mean_bytes(int weights [5]);
+    int units;
+    units = 0;
+    foreach (weights[s]) begin
+      units += (s + 2) * weights[s];
+    end
+    return 4.0 * real'(units) / 16.0;
+  endfunction
+
+  function automatic string weights_text(int weights [5]);
+    string text;
+    text = "";
+    foreach (weights[s]) begin
+      if (weights[s] != 0) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d of %0d units", weights[s], s + 2)};
+      end
+    end
+    return {text, " in 16"};
+  endfunction
+
+  // Records accepted in [from, to) with units units (0 for any). With after_return a record counts when
+  // egr_tready was high from the cycle before its acceptance and it was accepted after the cycle in which
+  // egr_tready returned high, else when the bench's own latency rule took it.
+  function automatic void judge_log(longint from, longint to, int units, bit after_return, output int records, output int over,
+                                    output record_note_t worst);
+    records = 0;
+    over = 0;
+    worst = '0;
+    foreach (record_log[i]) begin
+      if (record_log[i].accept_cycle < from || record_log[i].accept_cycle >= to) begin
+        continue;
+      end
+      if (units != 0 && record_log[i].units != units) begin
+        continue;
+      end
+      if (after_return ? !record_log[i].ready_before || record_log[i].accept_cycle <= record_log[i].ready_since
+                       : !record_log[i].eligible) begin
+        continue;
+      end
+      records++;
+      if (record_log[i].latency > LATENCY_TARGET) begin
+        over++;
+      end
+      if (records == 1 || record_log[i].latency > worst.latency) begin
+        worst = record_log[i];
+      end
+    end
+  endfunction
+
+  function automatic string describe_note(record_note_t note, longint origin);
+    return $sformatf("accepted in cycle %0d, port %0d, destination 0x%03x, %0d units, transferred in cycle %0d", note.accept_cycle - origin,
+                     note.port, note.destination, note.units, note.accept_cycle - origin + note.latency);
+  endfunction
+
+  task automatic warm_every_destination();
+    int all [$];
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      all.push_back(d);
+    end
+    warm_destinations(all);
+  endtask
+
+  // Four full headers per cycle from an idle block, 128 from each port, every destination used once
+  task automatic test_first_use();
+    longint first;
+    longint last;
+    int per_cycle [24];
+    int early;
+    string profile;
+    string frames;
+    int records;
+    int over;
+    record_note_t worst;
+    record_note_t first_over;
+
+    first_reset();
+    start_phase();
+    record_logging = 1;
+    group_count = 0;
+    group_pattern = GROUPS_FIRST_USE;
+    traffic_mode = TRAFFIC_GROUPS;
+    while (group_count < 128) begin
+      @(cycle_done);
+    end
+    traffic_mode = TRAFFIC_QUEUED;
+    wait_drained();
+    record_logging = 0;
+
+    first = record_log.size() == 0 ? cycle : record_log[0].accept_cycle;
+    last = first;
+    foreach (record_log[i]) begin
+      first = record_log[i].accept_cycle < first ? record_log[i].accept_cycle : first;
+      last = record_log[i].accept_cycle > last ? record_log[i].accept_cycle : last;
+    end
+    per_cycle = '{default: 0};
+    early = 0;
+    foreach (record_log[i]) begin
+      if (record_log[i].accept_cycle - first < 24) begin
+        per_cycle[record_log[i].accept_cycle - first]++;
+      end
+      early += record_log[i].accept_cycle - first < 100 ? 1 : 0;
+    end
+    profile = "";
+    foreach (per_cycle[c]) begin
+      profile = {profile, $sformatf(" %0d", per_cycle[c])};
+    end
+    frames = "";
+    foreach (frame_log[i]) begin
+      if (i < 8) begin
+        frames = {frames, $sformatf(" %0d", frame_log[i])};
+      end
+    end
+    judge_log(first, last + 1, 0, 0, records, over, worst);
+    first_over = '0;
+    foreach (record_log[i]) begin
+      if (record_log[i].latency > LATENCY_TARGET && (first_over.latency == 0 || record_log[i].accept_cycle < first_over.accept_cycle)) begin
+        first_over = record_log[i];
+      end
+    end
+
+    $display("NOTE first_use: %0d full headers accepted in %0d cycles (%0.3f per cycle), per cycle from the first acceptance:%s",
+             record_log.size(), last - first + 1, real'(record_log.size()) / real'(last - first + 1), profile);
+    $display("NOTE first_use: %0.3f per cycle in the first 100 cycles, %0.3f after them", real'(early) / 100.0,
+             last - first < 100 ? 0.0 : real'(record_log.size() - early) / real'(last - first - 99));
+    $display("NOTE first_use: %0d frames, the first of%s units", frame_log.size(), frames);
+    $display("NOTE first_use: %0d of %0d records over %0d cycles, worst latency %0d (%s)", over, records, LATENCY_TARGET,
+             worst.latency, describe_note(worst, first));
+    if (over != 0) begin
+      $display("NOTE first_use: the first record over %0d cycles was %s", LATENCY_TARGET, describe_note(first_over, first));
+    end
+    if (records != 4 * 128) begin
+      fail($sformatf("first use: %0d of %0d full headers were judged for latency", records, 4 * 128));
+    end
+    if (over != 0) begin
+      fail($sformatf("first use: %0d of %0d full headers offered at four per cycle from an idle block took more than %0d cycles from acceptance to the transfer of their last unit, the worst %0d",
+                     over, records, LATENCY_TARGET, worst.latency));
+    end
+    finish_run();
+  endtask
+
+  // 2-unit records at four per cycle, then 5-unit records (three groups and a difference). The first
+  // step follows 300 cycles of 2-unit records, and seven more follow 316 to 412 cycles of them, so that
+  // the steps fall at different points of the frames, which take about 128 cycles at 8 units per cycle.
+  task automatic test_size_step();
+    longint start;
+    longint step;
+    int small_records;
+    int small_over;
+    int large_records;
+    int large_over;
+    int total;
+    int total_over;
+    string worst_text;
+    string failed;
+    record_note_t small_worst;
+    record_note_t large_worst;
+    record_note_t overall;
+    longint overall_step;
+
+    first_reset();
+    warm_every_destination();
+    start_phase();
+    record_logging = 1;
+    group_pattern = GROUPS_DRAWN;
+    traffic_mode = TRAFFIC_GROUPS;
+    worst_text = "";
+    failed = "";
+    total = 0;
+    total_over = 0;
+    overall = '0;
+    overall_step = 0;
+    for (int round = 0; round < 8; round++) begin
+      drawn_full_address = -1;
+      set_size_weights('{16, 0, 0, 0, 0});
+      start = cycle;
+      wait_cycles(round == 0 ? 300 : 300 + 16 * round);
+      step = cycle;
+      drawn_full_address = 0;
+      set_size_weights('{0, 0, 0, 16, 0});
+      wait_cycles(200);
+
+      // groups planned before the step are told apart by size
+      judge_log(start, cycle, 2, 0, small_records, small_over, small_worst);
+      wait_cycles(40);
+      judge_log(start, cycle, 5, 0, large_records, large_over, large_worst);
+      worst_text = {worst_text, $sformatf(" %0d/%0d", small_worst.latency, large_worst.latency)};
+      total += large_records;
+      total_over += large_over;
+      if (large_over != 0) begin
+        failed = {failed, $sformatf(" %0d", step - start)};
+      end
+      if (large_worst.latency > overall.latency) begin
+        overall = large_worst;
+        overall_step = step;
+      end
+      if (small_records == 0 || large_records == 0) begin
+        fail($sformatf("size step %0d: no record of one of the two sizes was judged for latency", round));
+      end
+    end
+    traffic_mode = TRAFFIC_QUEUED;
+    wait_drained();
+    record_logging = 0;
+    drawn_full_address = -1;
+
+    $display("NOTE size_step: worst latency of 2-unit and then 5-unit records at each of 8 steps:%s", worst_text);
+    $display("NOTE size_step: %0d of %0d 5-unit records over %0d cycles, the worst %0d, %s, counted from its step", total_over, total,
+             LATENCY_TARGET, overall.latency, describe_note(overall, overall_step));
+    if (total_over != 0) begin
+      fail($sformatf("size step: %0d of %0d 5-unit records that followed 2-unit records at four per cycle took more than %0d cycles from acceptance to the transfer of their last unit, the worst %0d, at the steps after%s cycles of 2-unit records",
+                     total_over, total, LATENCY_TARGET, overall.latency, failed));
+    end
+    finish_run();
+  endtask
+
+  // Stalls of 1 to 40 cycles under 3- and 4-unit records at four per cycle. Each stall is followed by
+  // traffic until its backlog has long gone, and the records accepted after egr_tready had returned high
+  // for a cycle are held to the latency limit, also those that the bench's own rule leaves out.
+  task automatic test_stall_return();
+    longint start;
+    longint steady_end;
+    longint stalls_before;
+    longint returned [$];
+    longint ends [$];
+    int records;
+    int over;
+    int total_over;
+    int first_cycle_records;
+    int first_cycle_worst;
+    string worst_text;
+    string over_text;
+    string failed;
+    record_note_t worst;
+    record_note_t overall;
+    int overall_stall;
+
+    first_reset();
+    warm_every_destination();
+    start_phase();
+    record_logging = 1;
+    set_size_weights('{0, 4, 12, 0, 0});
+    group_pattern = GROUPS_DRAWN;
+    traffic_mode = TRAFFIC_GROUPS;
+    start = cycle;
+    wait_cycles(300);
+    steady_end = cycle;
+    for (int stall = 1; stall <= 40; stall++) begin
+      stalls_before = stall_count;
+      ready_mode = READY_STALL;
+      wait_cycles(stall);
+      ready_mode = READY_ALWAYS;
+      wait_cycles(100 + 2 * stall);
+      if (stall_count - stalls_before != stall) begin
+        fatal($sformatf("bench: a stall of %0d cycles held egr_tready low for %0d", stall, stall_count - stalls_before));
+      end
+      returned.push_back(last_stall_edge + 1);
+      ends.push_back(cycle);
+    end
+    traffic_mode = TRAFFIC_QUEUED;
+    wait_drained();
+    record_logging = 0;
+
+    judge_log(start, steady_end, 0, 1, records, over, worst);
+    $display("NOTE stall_return: %s at four per cycle, worst latency %0d over %0d records before the first stall",
+             weights_text(size_weights), worst.latency, records);
+    worst_text = "";
+    over_text = "";
+    failed = "";
+    total_over = 0;
+    overall = '0;
+    overall_stall = 0;
+    first_cycle_records = 0;
+    first_cycle_worst = 0;
+    foreach (returned[i]) begin
+      judge_log(returned[i] + 1, ends[i], 0, 1, records, over, worst);
+      worst_text = {worst_text, $sformatf(" %0d", worst.latency)};
+      over_text = {over_text, $sformatf(" %0d/%0d", over, records)};
+      total_over += over;
+      if (over != 0) begin
+        failed = {failed, $sformatf(" %0d", i + 1)};
+      end
+      if (worst.latency > overall.latency) begin
+        overall = worst;
+        overall_stall = i + 1;
+      end
+      judge_log(returned[i] + 1, returned[i] + 2, 0, 1, records, over, worst);
+      first_cycle_records += records;
+      if (records != 0 && worst.latency > first_cycle_worst) begin
+        first_cycle_worst = worst.latency;
+      end
+    end
+    $display("NOTE stall_return: worst latency after stalls of 1 to 40 cycles, records accepted after egr_tready had been high for a cycle:%s",
+             worst_text);
+    $display("NOTE stall_return: records over %0d cycles of those judged, stalls of 1 to 40 cycles:%s", LATENCY_TARGET, over_text);
+    $display("NOTE stall_return: %0d records accepted in the first cycle after a return, worst latency %0d; the worst record followed a stall of %0d cycles and was %s, counted from the return",
+             first_cycle_records, first_cycle_worst, overall_stall, describe_note(overall, returned[overall_stall > 0 ? overall_stall - 1 : 0]));
+    if (total_over != 0) begin
+      fail($sformatf("stall return: %0d records accepted after egr_tready had been high for a cycle took more than %0d cycles, after stalls of%s cycles, the worst %0d after a stall of %0d",
+                     total_over, LATENCY_TARGET, failed, overall.latency, overall_stall));
+    end
+    finish_run();
+  endtask
+
+  // Throughput of independently drawn record sizes, four lanes in every cycle, egress always ready. Below 16
+  // bytes a mean must sustain four per cycle, which over 6,000 cycles after 400 of the same traffic is taken
+  // as 3.99, a loss of 60 descriptors for the start-up excess and any hold. At 16 bytes the frames close on
+  // vector boundaries, and records of exactly 16 bytes leave 252 in 64 word cycles, 3.9375 per cycle (Jamalpur-HCP
+  // specification, Throughput). A spread of sizes ends frames nearer to 1,024 units on average, so 3.9375 is
+  // the floor for every mix of 16 bytes, and 3.93 leaves 45 descriptors for the window's edges.
+  task automatic test_size_mix();
+    int mixes [5][5] = '{'{9, 0, 0, 0, 7}, '{8, 0, 0, 0, 8}, '{0, 8, 0, 8, 0}, '{3, 3, 4, 3, 3}, '{4, 3, 4, 3, 2}};
+    longint start;
+    longint window;
+    real rate;
+    real offered;
+    real bytes_mean;
+    real threshold;
+    string failed;
+
+    first_reset();
+    warm_every_destination();
+    failed = "";
+    foreach (mixes[m]) begin
+      start_phase();
+      set_size_weights(mixes[m]);
+      offered = weights_mean_bytes(mixes[m]);
+      group_pattern = GROUPS_DRAWN;
+      traffic_mode = TRAFFIC_GROUPS;
+      wait_cycles(400);
+      measured_accepts = 0;
+      measured_records = 0;
+      measured_units = 0;
+      refused_cycles = 0;
+      measure_on = 1;
+      start = cycle;
+      wait_cycles(6000);
+      measure_on = 0;
+      window = cycle - start;
+      rate = real'(measured_accepts) / real'(window);
+      traffic_mode = TRAFFIC_QUEUED;
+      wait_drained();
+
+      bytes_mean = measured_records == 0 ? 0.0 : 4.0 * real'(measured_units) / real'(measured_records);
+      threshold = offered < 16.0 ? 3.99 : 3.93;
+      $display("NOTE size_mix: %s, mean %0.2f bytes (%0.3f measured): %0.4f descriptors per cycle over %0d cycles, %0d cycles with a descriptor refused, worst latency %0d",
+               weights_text(mixes[m]), offered, bytes_mean, rate, window, refused_cycles, phase_worst_latency);
+      if (m == 0) begin
+        $display("NOTE size_mix_descriptors_per_cycle %0.4f", rate);
+      end
+      if (measured_records != measured_accepts || bytes_mean < offered - 0.25 || bytes_mean > offered + 0.25) begin
+        fail($sformatf("size mix: %0d of %0d measured descriptors came out at %0.3f bytes, drawn for %0.2f", measured_records,
+                       measured_accepts, bytes_mean, offered));
+      end
+      if (rate < threshold) begin
+        failed = {failed, failed == "" ? "" : "; ", $sformatf("%s (%0.2f bytes) %0.4f against %0.2f", weights_text(mixes[m]), offered,
+                                                              rate, threshold)};
+      end
+    end
+    if (failed != "") begin
+      fail($sformatf("size mix: four ports to four lanes with drawn record sizes sustained fewer descriptors per cycle than the mean allows: %s",
+                     failed));
+    end
+    finish_run();
+  endtask
+
   // start
   initial begin
     errors = 0;
@@ -3686,6 +4148,9 @@ module hcp_tb;
     measured_records = 0;
     measured_units = 0;
     refused_cycles = 0;
+    record_logging = 0;
+    size_weights = '{0, 0, 16, 0, 0};
+    drawn_full_address = -1;
     stuck_cycles = 0;
     progress = 0;
     cfg_state = CFG_IDLE;
@@ -3809,6 +4274,10 @@ module hcp_tb;
           "random": test_random();
           "soak": test_soak();
           "burst": test_burst();
+          "first_use": test_first_use();
+          "size_step": test_size_step();
+          "stall_return": test_stall_return();
+          "size_mix": test_size_mix();
           default: fatal($sformatf("unknown test %s", run_tests[t]));
         endcase
       end
