@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 second set of cases was found later by reading the plan and the requirements. Each row below is a case
 that held for the plan, with the fix that the specification adopted and the bench run or flow run that
 covers it. Bench runs are named by their plusargs, and a run of several parts
-(``test=compress,latency,order,merge,stall,clear``) names each part after its ``test=`` word.
+(``test=workload,compress,latency,order,merge,stall,clear``) names each part after its ``test=`` word.
 
 First review
 ============
