@@ -187,13 +187,17 @@ views-budgets:
 clean:
 	rm -rf build/lane build/top build/signoff build/stamps build/handoff
 
-# scan shift through every chain of the final netlists; lane chains at the top pass through
-# black-box lanes and are covered by the lane run
+# scan shift through every chain of the final netlists. The top's run puts the lane's netlist in each
+# lane instance, so the lane chains shift from the top's scan ports through its port and repair buffers.
 SCAN_SHIFT = python3 scripts/scan_shift.py
 SCAN_LANE_NETLIST ?= build/lane/6_final.v
 SCAN_LANE_REPORT ?= build/lane/reports/scan_chains.rpt
 SCAN_TOP_NETLIST ?= build/top/6_final.v
 SCAN_TOP_REPORT ?= build/top/reports/scan_chains.rpt
+# each lane instance with the top chain that enters its scan_in[0]
+SCAN_LANES = u_lane0:24 u_lane1:40 u_lane2:56 u_lane3:72
+SCAN_TOP = $(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --top hcp_top --report $(SCAN_TOP_REPORT) \
+	--lane-netlist $(SCAN_LANE_NETLIST) --lane-report $(SCAN_LANE_REPORT) $(addprefix --lane=,$(SCAN_LANES))
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-negative scan-netlists-placed
 scan-shift: scan-shift-lane scan-shift-top
@@ -202,15 +206,21 @@ scan-shift-lane:
 	$(SCAN_SHIFT) --netlist $(SCAN_LANE_NETLIST) --top hcp_lane --report $(SCAN_LANE_REPORT) --build build/scan-sim/lane
 
 scan-shift-top:
-	$(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --top hcp_top --report $(SCAN_TOP_REPORT) --black-box rtl/hcp_lane.sv --build build/scan-sim/top
+	$(SCAN_TOP) --build build/scan-sim/top
 
-# a lane netlist with one flop bypassed must fail on that chain alone
+# a lane netlist with one flop bypassed must fail on that chain alone, and a top netlist with two of
+# u_lane1's scan inputs exchanged on exactly those two chains
 scan-shift-negative:
 	@mkdir -p build/scan-sim
 	$(SCAN_SHIFT) --netlist $(SCAN_LANE_NETLIST) --top hcp_lane --report $(SCAN_LANE_REPORT) --build build/scan-sim/negative \
 		--break tests/cases/scan_shift_bypass.txt > build/scan-sim/negative.log 2>&1; test $$? = 1
 	grep "^FAIL chain 5: length" build/scan-sim/negative.log
 	test $$(grep -c "^FAIL" build/scan-sim/negative.log) = 1
+	$(SCAN_TOP) --build build/scan-sim/negative-top --break tests/cases/scan_shift_lane_swap.txt \
+		> build/scan-sim/negative_top.log 2>&1; test $$? = 1
+	grep "^FAIL chain 43: length" build/scan-sim/negative_top.log
+	grep "^FAIL chain 49: length" build/scan-sim/negative_top.log
+	test $$(grep -c "^FAIL" build/scan-sim/negative_top.log) = 2
 
 # netlists of the placed databases, for a run before the final ones exist:
 # make scan-shift SCAN_LANE_NETLIST=build/scan-sim/lane_3_place.v SCAN_TOP_NETLIST=build/scan-sim/top_3_place.v

@@ -74,15 +74,68 @@ def instance_pin(netlist, report_name, pin):
     return match, net.group(1).strip()
 
 
-def apply_break(netlist, case_path, chains):
+# each lane instance of the top with its first chain there, and the lane's chains renumbered to the top's ports
+def lane_chains(text, lane_netlist, lane_report, assignments):
+    reported = read_report(lane_report)
+    lanes = {}
+    module = None
+    for assignment in assignments:
+        instance, _, first = assignment.partition(":")
+        if not first.isdigit():
+            raise CannotRun(f"--lane {assignment} does not give an instance and its first chain")
+        match = re.search(rf"^\s*(\w+)\s+\\?{re.escape(instance)}\s+\(", text, re.M)
+        if not match:
+            raise CannotRun(f"lane instance {instance} not found in the netlist")
+        if instance in lanes:
+            raise CannotRun(f"--lane gives {instance} twice")
+        if module not in (None, match.group(1)):
+            raise CannotRun(f"{instance} is a {match.group(1)}, the other lanes are {module}")
+        module = match.group(1)
+        lanes[instance] = int(first)
+
+    if not re.search(rf"^\s*module\s+{re.escape(module)}\b", lane_netlist, re.M):
+        raise CannotRun(f"the lane netlist does not define {module}, the module of {' '.join(lanes)}")
+    lane_text = module_text(lane_netlist, module)
+    lane_ports = read_ports(lane_text)
+    for name, direction in [("scan_in", "input"), ("scan_out", "output")]:
+        if lane_ports.get(name, ("",))[0] != direction:
+            raise CannotRun(f"{module} has no {direction} {name}")
+    width = lane_ports["scan_in"][1]
+    if max(reported) >= width:
+        raise CannotRun(f"lane chain {max(reported)} has no scan port on {module}")
+    for clock in {chain["clock"] for chain in reported.values()}:
+        if lane_ports.get(clock, ("",))[0] != "input":
+            raise CannotRun(f"lane chain clock {clock} is not an input of {module}")
+    placed = sorted(name.lstrip("\\") for name in re.findall(rf"^\s*{re.escape(module)}\s+(\\?\S+)\s*\(", text, re.M))
+    if placed != sorted(lanes):
+        raise CannotRun(f"the netlist holds {module} instances {' '.join(placed)}, the chains are given for {' '.join(sorted(lanes))}")
+
+    chains = {}
+    for instance, first in lanes.items():
+        for index, chain in reported.items():
+            if first + index in chains:
+                raise CannotRun(f"chain {first + index} is given to two lanes")
+            chains[first + index] = dict(chain, lane=f"{instance} chain {index}")
+    flops = len(re.findall(r"^\s*SDFH\w+\s", lane_text, re.M))
+    return module, {instance: (first, width) for instance, first in lanes.items()}, chains, flops * len(lanes)
+
+
+def read_case(case_path):
     settings = {}
     for line in pathlib.Path(case_path).read_text().splitlines():
         line = line.split("#")[0].strip()
         if line:
             key, _, value = line.partition(" ")
             settings[key] = value.strip()
+    return settings
+
+
+def apply_break(netlist, case_path, chains, lanes):
+    settings = read_case(case_path)
+    if set(settings) == {"lane", "swap"}:
+        return swap_lane_inputs(netlist, case_path, settings, lanes)
     if set(settings) != {"chain", "bypass"}:
-        raise CannotRun(f"{case_path} must give exactly 'chain' and 'bypass'")
+        raise CannotRun(f"{case_path} must give either 'chain' and 'bypass' or 'lane' and 'swap'")
     index, position = int(settings["chain"]), int(settings["bypass"])
     if index not in chains or not 1 <= position < chains[index]["length"]:
         raise CannotRun(f"{case_path}: chain {index} has no flop {position} with a successor")
@@ -97,6 +150,41 @@ def apply_break(netlist, case_path, chains):
         raise CannotRun(f"cannot reconnect the SI pin of {flops[position]}")
     print(f"BREAK chain {index}: flop {position} ({flops[position - 1]}) bypassed, flop {position + 1} scans from {source}")
     return netlist[:successor.start()] + edited + netlist[successor.end():]
+
+
+# two scan_in bits of a lane instance exchanged in the top netlist
+def swap_lane_inputs(netlist, case_path, settings, lanes):
+    instance = settings["lane"]
+    bits = [int(bit) for bit in settings["swap"].split()]
+    if instance not in lanes or len(bits) != 2 or bits[0] == bits[1]:
+        raise CannotRun(f"{case_path}: {instance} is not a lane with chains, or 'swap' does not give two bits")
+    first, width = lanes[instance]
+    if not all(0 <= bit < width for bit in bits):
+        raise CannotRun(f"{case_path}: {instance} has no scan_in bits {bits[0]} and {bits[1]}")
+    match = instance_pattern(instance).search(netlist)
+    if not match:
+        raise CannotRun(f"instance {instance} not found in the netlist")
+    body = match.group(0)
+
+    # the bus connection is rerouted through a new wire with the two bits exchanged
+    start = re.search(r"\.scan_in\s*\(", body)
+    if not start:
+        raise CannotRun(f"instance {instance} has no scan_in bus connection")
+    depth, end = 1, start.end()
+    while depth and end < len(body):
+        depth += {"(": 1, ")": -1}.get(body[end], 0)
+        end += 1
+    if depth:
+        raise CannotRun(f"the scan_in connection of {instance} does not end")
+    wire = "scan_swap_" + re.sub(r"\W", "_", instance)
+    order = list(range(width))
+    order[bits[0]], order[bits[1]] = bits[1], bits[0]
+    concatenation = ", ".join(f"{wire}[{bit}]" for bit in reversed(order))
+    edited = body[:start.start()] + f".scan_in({{{concatenation}}})" + body[end:]
+    declaration = f"wire [{width - 1}:0] {wire};\nassign {wire} = {body[start.end():end - 1]};\n"
+    print(f"BREAK {instance}: scan_in bits {bits[0]} and {bits[1]} exchanged, so chains {first + bits[0]} and "
+          f"{first + bits[1]} enter through each other's scan port")
+    return netlist[:match.start()] + declaration + edited + netlist[match.end():]
 
 
 def run(command, log, timeout=900):
@@ -142,15 +230,6 @@ def physical_stubs(build, netlist):
     names = sorted(set(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", netlist, re.M)))
     stubs = build / "physical_cells.v"
     stubs.write_text("".join(f"module {name}();\nendmodule\n" for name in names))
-    return [stubs]
-
-
-def black_boxes(build, sources):
-    if not sources:
-        return []
-    stubs = build / "black_boxes.v"
-    script = "".join(f"read_verilog -sv -lib {source}; " for source in sources)
-    run(["yosys", "-q", "-p", script + f"write_verilog -noattr -blackboxes {stubs}"], build / "yosys_black_boxes.log")
     return [stubs]
 
 
@@ -225,9 +304,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--black-box", action="append", default=[], help="RTL source of a module kept as a black box")
+    parser.add_argument("--lane-netlist", help="netlist that defines the module of the lane instances")
+    parser.add_argument("--lane-report", help="chain report of the lane")
+    parser.add_argument("--lane", action="append", default=[], metavar="INSTANCE:CHAIN",
+                        help="lane instance and the top's chain that enters its scan_in[0]")
     parser.add_argument("--model", action="append", default=["rtl/model/fakeregfile_128x64.sv"], help="behavioural model of a macro")
-    parser.add_argument("--break", dest="case", help="bypass one flop as described by this file")
+    parser.add_argument("--break", dest="case", help="bypass one flop or exchange two lane scan inputs as described by this file")
     parser.add_argument("--build", help="work folder, build/scan-sim/TOP by default")
     arguments = parser.parse_args()
 
@@ -236,19 +318,18 @@ def main():
     for tool in ["yosys", "iverilog", "vvp"]:
         if not shutil.which(tool):
             raise CannotRun(f"{tool} not found")
-    for path in [arguments.netlist, arguments.report, *arguments.black_box, *arguments.model]:
+    lane_files = [arguments.lane_netlist, arguments.lane_report]
+    if any(lane_files) or arguments.lane:
+        if not all(lane_files) or not arguments.lane:
+            raise CannotRun("--lane-netlist, --lane-report and --lane go together")
+    for path in [arguments.netlist, arguments.report, *filter(None, lane_files), *arguments.model]:
         if not os.path.isfile(path):
             raise CannotRun(f"{path} not found")
     build.mkdir(parents=True, exist_ok=True)
 
-    chains = read_report(arguments.report)
-    netlist = pathlib.Path(arguments.netlist).read_text()
-    if arguments.case:
-        netlist = apply_break(netlist, arguments.case, chains)
-    netlist_copy = build / "netlist.v"
-    netlist_copy.write_text(netlist)
-
     # ports and flops of the top module
+    own_chains = read_report(arguments.report)
+    netlist = pathlib.Path(arguments.netlist).read_text()
     text = module_text(netlist, arguments.top)
     ports = read_ports(text)
     for name, direction in [("scan_in", "input"), ("scan_out", "output"), ("scan_en", "input")]:
@@ -257,29 +338,57 @@ def main():
     width = ports["scan_in"][1]
     if ports["scan_out"][1] != width:
         raise CannotRun("scan_in and scan_out differ in width")
+    scan_flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
+
+    # lane instances, simulated from the lane's own netlist
+    chains = dict(own_chains)
+    lanes = {}
+    lane_netlist = ""
+    described = f"chains {spans(sorted(own_chains))} of {arguments.top}"
+    if arguments.lane:
+        lane_netlist = pathlib.Path(arguments.lane_netlist).read_text()
+        defined = [set(re.findall(r"^\s*module\s+([^\s(]+)", source, re.M)) for source in (netlist, lane_netlist)]
+        shared = defined[0] & defined[1]
+        if shared:
+            raise CannotRun(f"{arguments.netlist} and {arguments.lane_netlist} both define {len(shared)} modules, "
+                            f"{' '.join(sorted(shared)[:3])} among them")
+        module, lanes, in_lanes, lane_flops = lane_chains(text, lane_netlist, arguments.lane_report, arguments.lane)
+        for index in in_lanes:
+            if index in chains:
+                raise CannotRun(f"chain {index} is in both {arguments.report} and a lane")
+        chains.update(in_lanes)
+        scan_flops += lane_flops
+        described += f", {spans(sorted(in_lanes))} of {len(lanes)} {module} instances from {arguments.lane_netlist}"
+
+    # a lane's clock port has the name of the top's clock port that drives it
     clocks = sorted({chain["clock"] for chain in chains.values()})
     for clock in clocks:
         if ports.get(clock, ("",))[0] != "input":
             raise CannotRun(f"chain clock {clock} is not an input of {arguments.top}")
     if max(chains) >= width:
         raise CannotRun(f"chain {max(chains)} has no scan port")
-    scan_flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
-    on_chains = sum(chain["length"] for chain in chains.values())
-
-    simulated = sorted(chains)
-    print(f"SCAN {arguments.netlist} ({arguments.top}): chains {spans(simulated)} on scan_in/scan_out[{width - 1}:0], "
-          f"clocks {' '.join(clocks)} shifted together")
     unused = [bit for bit in range(width) if bit not in chains]
     if unused:
-        print(f"SCAN scan ports {spans(unused)} have no chain in the report and are not simulated")
+        raise CannotRun(f"scan ports {spans(unused)} have no chain in the reports")
+    on_chains = sum(chain["length"] for chain in chains.values())
+
+    if arguments.case:
+        netlist = apply_break(netlist, arguments.case, own_chains, lanes)
+    netlist_copy = build / "netlist.v"
+    netlist_copy.write_text(netlist)
+    sources = [netlist_copy] + ([pathlib.Path(arguments.lane_netlist)] if lanes else [])
+
+    simulated = sorted(chains)
+    print(f"SCAN {arguments.netlist} ({arguments.top}): {described}, on scan_in/scan_out[{width - 1}:0], "
+          f"clocks {' '.join(clocks)} shifted together")
 
     # models and bench
-    models = cell_models(build, platform) + physical_stubs(build, netlist) + black_boxes(build, arguments.black_box) + [pathlib.Path(m) for m in arguments.model]
+    models = cell_models(build, platform) + physical_stubs(build, netlist + lane_netlist) + [pathlib.Path(m) for m in arguments.model]
     limit = max(chain["length"] for chain in chains.values()) + MARGIN
     cycles = limit + WINDOW
     write_bench(build / "scan_shift_tb.sv", arguments.top, ports, clocks, cycles)
     run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(build / "scan_shift.vvp"),
-         str(build / "scan_shift_tb.sv"), str(netlist_copy), *map(str, models)], build / "compile.log")
+         str(build / "scan_shift_tb.sv"), *map(str, sources), *map(str, models)], build / "compile.log")
     with open(build / "simulation.log", "w") as output:
         result = subprocess.run(["vvp", "-n", "scan_shift.vvp"], cwd=build, stdout=output, stderr=subprocess.STDOUT, timeout=1800)
     log = (build / "simulation.log").read_text()
@@ -294,20 +403,21 @@ def main():
     passed_chains = 0
     for index in simulated:
         expected = chains[index]["length"]
+        where = f", {chains[index]['lane']}" if "lane" in chains[index] else ""
         delay, inversion = measure(trace, index, limit)
         if delay is None:
             failures += 1
-            print(f"FAIL chain {index}: length none/{expected}, scan_out does not follow scan_in within {limit} cycles")
+            print(f"FAIL chain {index}: length none/{expected}, scan_out does not follow scan_in within {limit} cycles{where}")
             continue
         passed = delay == expected and inversion == expected % 2
         failures += not passed
         passed_chains += passed
-        print(f"{'PASS' if passed else 'FAIL'} chain {index}: length {delay}/{expected}, inversion {inversion}/{expected % 2}")
+        print(f"{'PASS' if passed else 'FAIL'} chain {index}: length {delay}/{expected}, inversion {inversion}/{expected % 2}{where}")
     if scan_flops != on_chains:
         failures += 1
-        print(f"FAIL scan flops: {scan_flops} in the netlist, {on_chains} on chains")
+        print(f"FAIL scan flops: {scan_flops} in the netlist{'s' if lanes else ''}, {on_chains} on chains")
     else:
-        print(f"PASS scan flops: {scan_flops} in the netlist, {on_chains} on chains")
+        print(f"PASS scan flops: {scan_flops} in the netlist{'s' if lanes else ''}, {on_chains} on chains")
 
     print(f"SCAN SHIFT {'PASS' if not failures else 'FAIL'}: {passed_chains} of {len(simulated)} chains passed, "
           f"{cycles} cycles simulated")
