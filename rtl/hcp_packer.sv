@@ -13,7 +13,7 @@ module hcp_packer (
   input  logic [19:0]  vector_record_end,
   input  logic [19:0]  vector_suffix_age,
 
-  input  logic [2:0]   queue_words,
+  input  logic [3:0]   queue_words,
 
   output logic         word0_valid,
   output logic [511:0] word0_data,
@@ -26,7 +26,8 @@ module hcp_packer (
 
   output logic [4:0]   tail_units,
   output logic [1:0]   rotate_words,
-  output logic [4:0]   waste_units
+  output logic [4:0]   waste_units,
+  output logic         frame_ending
 );
 
   // assertions start at the first reset, because the state before it is arbitrary; the flag has no
@@ -36,6 +37,7 @@ module hcp_packer (
   always_ff @(posedge clk) if (!rst_n) checking <= 1'b1;
 
   localparam logic [15:0] LINK_MARK = 16'h4843;
+  localparam int FRAME_REACH = 240;
 
   logic [15:0][31:0] tail_data;
   logic [3:0]        tail_shift;
@@ -116,7 +118,7 @@ module hcp_packer (
   // A tail sent now reaches the pins three cycles on, after the words in the rotate register and the
   // word queue less the two that leave meanwhile. Ages here are those of the next cycle, so the rule
   // fires at the last age that still meets 16 cycles.
-  assign ahead = 4'(queue_words) + 4'(rotate_words);
+  assign ahead = queue_words + 4'(rotate_words);
   assign old_due = tail_age >= 5'd13 || 6'(tail_age) + 6'(ahead) >= 6'd15;
   assign vector_due = suffix_age[0] >= 5'd14 || 6'(suffix_age[0]) + 6'(ahead) >= 6'd16;
 
@@ -297,6 +299,19 @@ module hcp_packer (
       waste_units <= '0;
     end else begin
       waste_units <= word0_load ? (new_frame ? spare_framed : spare_units) : (new_frame ? 5'd2 : 5'd0);
+    end
+  end
+
+  // frame end ahead
+  // A frame that closes on its size leaves the rest of its last word unused and starts the next behind
+  // a link header. Those units reach the admission count only as the word leaves, after the records
+  // behind them were accepted, so the steer lowers its bound while the frame has less room than the
+  // records of eight cycles of acceptances and the merge stages can fill.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_ending <= 1'b0;
+    end else begin
+      frame_ending <= tail_busy & frame_room < 10'(FRAME_REACH);
     end
   end
 

@@ -30,6 +30,7 @@ module hcp_steer #(
   input  logic [11:0]       taken_units,
   input  logic [3:0]        taken_clear,
   input  logic [4:0]        waste_units,
+  input  logic              frame_ending,
   input  logic              fifo_busy,
   input  logic              egr_tready
 );
@@ -45,6 +46,9 @@ module hcp_steer #(
   localparam int QUEUE_WIDTH = 12;
   localparam int CORRECTION_WIDTH = 7;
   localparam int FIFO_UNITS = 32;
+  localparam int FRAME_END_UNITS = 17;
+  localparam int KNOWN_DELAY = 7;
+  localparam int SIZE_HISTORY = 5;
   localparam int CLEAR_UNITS = 2;
   localparam int CLEAR_DELAY = 3;
   localparam int CLEAR_WINDOW = 6;
@@ -63,6 +67,19 @@ module hcp_steer #(
   logic [3:0]                       clear_pending;
   logic [QUEUE_WIDTH:0]             clear_units;
   logic [3:0][CORRECTION_WIDTH-1:0] record_correction;
+  logic [3:0]                       known;
+  logic [4:0]                       known_units;
+  logic [QUEUE_WIDTH-1:0]           known_queue;
+  logic [QUEUE_WIDTH:0]             known_sum;
+  logic [KNOWN_DELAY-1:0][3:0]      recent_accept;
+  logic [KNOWN_DELAY-1:0]           recent_drain;
+  logic [4:0]                       recent_count;
+  logic [2:0]                       recent_drains;
+  logic [2:0]                       known_smallest;
+  logic [SIZE_HISTORY-1:0][2:0]     size_history;
+  logic [2:0]                       smallest_size;
+  logic [7:0]                       recent_units;
+  logic signed [QUEUE_WIDTH:0]      floor_base;
   logic [CORRECTION_WIDTH-1:0]      correction;
   logic [QUEUE_WIDTH:0]             correction_wide;
   logic [QUEUE_WIDTH-1:0]           virtual_queue;
@@ -308,15 +325,90 @@ module hcp_steer #(
 
   assign wait_charge = (QUEUE_WIDTH + 1)'({wait_age, 4'b0});
 
+  // floor of the queue from known sizes
+  // A refund that reaches the queue while it sits at 0 is lost, and the refunds of the records then in
+  // flight later hold the queue below the backlog that it models, after a switch to larger records by
+  // the growth of eight cycles and after a stall by the refunds in flight when it began. The known
+  // queue is the same model with every record counted at its own size, which the merge input register
+  // shows seven cycles after the acceptance, and with the drain of seven cycles ago. The last seven
+  // cycles of acceptances are added at the smallest size among the records of the last five cycles in
+  // the merge input register, less their drain, and the ports are also held when that floor exceeds
+  // the bound. It follows the backlog once sizes have risen for five cycles, and stays below the queue
+  // while they vary.
+  for (genvar k = 0; k < 4; k++) begin : g_known
+    assign known[k] = taken_valid[k] & !taken_clear[k];
+  end
+
+  always_comb begin
+    known_units = '0;
+    known_smallest = 3'd7;
+    for (int k = 0; k < 4; k++) begin
+      if (known[k]) begin
+        known_units = known_units + 5'(taken_units[3 * k +: 3]);
+        if (taken_units[3 * k +: 3] < known_smallest) begin
+          known_smallest = taken_units[3 * k +: 3];
+        end
+      end
+    end
+  end
+
+  assign known_sum = (QUEUE_WIDTH + 1)'(known_queue) + (QUEUE_WIDTH + 1)'(known_units) + (QUEUE_WIDTH + 1)'(waste_units)
+                   - (recent_drain[KNOWN_DELAY-1] ? (QUEUE_WIDTH + 1)'(WORD_UNITS) : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      known_queue <= '0;
+      recent_accept <= '0;
+      recent_drain <= '0;
+      recent_count <= '0;
+      recent_drains <= '0;
+      size_history <= '1;
+    end else begin
+      known_queue <= known_sum[QUEUE_WIDTH] ? '0 : known_sum[QUEUE_WIDTH-1:0];
+      recent_accept <= {recent_accept[KNOWN_DELAY-2:0], accept};
+      recent_drain <= {recent_drain[KNOWN_DELAY-2:0], egr_tready};
+      recent_count <= recent_count + 5'(accept[0]) + 5'(accept[1]) + 5'(accept[2]) + 5'(accept[3])
+                    - 5'(recent_accept[KNOWN_DELAY-1][0]) - 5'(recent_accept[KNOWN_DELAY-1][1])
+                    - 5'(recent_accept[KNOWN_DELAY-1][2]) - 5'(recent_accept[KNOWN_DELAY-1][3]);
+      recent_drains <= recent_drains + 3'(egr_tready) - 3'(recent_drain[KNOWN_DELAY-1]);
+      size_history <= {size_history[SIZE_HISTORY-2:0], known_smallest};
+    end
+  end
+
+  // a cycle without records leaves 7, which the minimum passes over; 2 units while none is known
+  always_comb begin
+    smallest_size = 3'd7;
+    for (int h = 0; h < SIZE_HISTORY; h++) begin
+      if (size_history[h] < smallest_size) begin
+        smallest_size = size_history[h];
+      end
+    end
+    if (smallest_size > 3'(ITEM_UNITS) || smallest_size < 3'd2) begin
+      smallest_size = 3'd2;
+    end
+  end
+
+  assign recent_units = 8'(smallest_size) * 8'(recent_count);
+  assign floor_base = (QUEUE_WIDTH + 1)'(known_queue) + (QUEUE_WIDTH + 1)'(recent_units) - (QUEUE_WIDTH + 1)'({recent_drains, 4'b0});
+
   // The acceptances arrive late in the cycle, so they select one of five prepared sums. While the SRAM
-  // FIFO holds words, each word passes its write and read, so the bound is two words lower.
+  // FIFO holds words, each word passes its write and read, so the bound is two words lower. While the
+  // frame is near its end, the floor's bound also leaves room for the unused units and the link header
+  // of a close on its size, which reach both sums only as the last word leaves. The queue keeps its
+  // bound there: it counts the records in flight at 6 units, and a bound lowered for it held the
+  // bursts of 24- and 8-byte records in the merge test below four per cycle.
   for (genvar k = 0; k < 5; k++) begin : g_queue_sum
     localparam logic signed [QUEUE_WIDTH:0] OVER_BOUND = (QUEUE_WIDTH + 1)'(ADMIT_LIMIT - ITEM_UNITS * k);
     localparam logic signed [QUEUE_WIDTH:0] FIFO_BOUND = (QUEUE_WIDTH + 1)'(ADMIT_LIMIT - FIFO_UNITS - ITEM_UNITS * k);
 
+    logic signed [QUEUE_WIDTH:0] bound;
+    logic signed [QUEUE_WIDTH:0] floor_bound;
+
+    assign bound = fifo_busy ? FIFO_BOUND : OVER_BOUND;
+    assign floor_bound = bound - (frame_ending ? (QUEUE_WIDTH + 1)'(FRAME_END_UNITS) : '0);
     assign queue_sum[k] = queue_base + (QUEUE_WIDTH + 1)'(ITEM_UNITS * k);
     assign queue_next[k] = queue_sum[k][QUEUE_WIDTH] ? '0 : queue_sum[k][QUEUE_WIDTH-1:0];
-    assign queue_over[k] = queue_base + wait_charge > (fifo_busy ? FIFO_BOUND : OVER_BOUND);
+    assign queue_over[k] = queue_base + wait_charge > bound | floor_base + wait_charge > floor_bound;
   end
 
   // acceptance count as a thermometer code, bit k set for more than k

@@ -84,7 +84,7 @@ module hcp_top (
   logic [19:0]       vector_suffix_age;
   logic [4:0]        tail_units;
   logic [1:0]        rotate_words;
-  logic [2:0]        queue_words;
+  logic [3:0]        queue_words;
   logic              fifo_room;
   logic              fifo_busy;
   logic              word0_valid;
@@ -101,6 +101,7 @@ module hcp_top (
   logic              out_last;
   logic              out_ready;
   logic [4:0]        waste_units;
+  logic              frame_ending;
 
   // reset synchronizers
   hcp_sync u_core_reset_sync (
@@ -239,6 +240,7 @@ module hcp_top (
     .taken_units    (taken_units),
     .taken_clear    (taken_clear),
     .waste_units    (waste_units),
+    .frame_ending   (frame_ending),
     .fifo_busy      (fifo_busy),
     .egr_tready     (egr_tready)
   );
@@ -382,7 +384,8 @@ module hcp_top (
     .word1_last          (word1_last),
     .tail_units          (tail_units),
     .rotate_words        (rotate_words),
-    .waste_units         (waste_units)
+    .waste_units         (waste_units),
+    .frame_ending        (frame_ending)
   );
 
   hcp_framebuf u_framebuf (
