@@ -12,7 +12,7 @@ module hcp_framebuf (
   input  logic [4:0]   word1_units,
   input  logic         word1_last,
 
-  output logic [3:0]   queue_words,
+  output logic [2:0]   queue_words,
   output logic         fifo_room,
   output logic         fifo_busy,
 
@@ -29,7 +29,7 @@ module hcp_framebuf (
   initial checking = 1'b0;
   always_ff @(posedge clk) if (!rst_n) checking <= 1'b1;
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 6;
   localparam int FIFO_DEPTH = 128;
   localparam int ROOM_WORDS = 6;
 
@@ -146,7 +146,7 @@ module hcp_framebuf (
 
   assign head_units = entry_units[queue_read];
   assign head_last = entry_last[queue_read];
-  assign queue_busy = queue_words != 4'd0;
+  assign queue_busy = queue_words != 3'd0;
 
   // the head goes straight to egress only while the SRAM FIFO is empty, to keep order
   assign fifo_empty = stored_words == 8'd0 & !ahead_valid;
@@ -156,7 +156,7 @@ module hcp_framebuf (
   // The head waits in the queue for the bypass when the last word of the SRAM FIFO leaves, to avoid
   // the two cycles of the SRAM path. It waits only while the queue and its arrivals hold at most two
   // words, so the reservation in hcp_merge, which counts one word leaving per cycle, still holds.
-  assign queue_low = queue_words + 4'(push_count) <= 4'd2;
+  assign queue_low = 4'(queue_words) + 4'(push_count) <= 4'd2;
   assign hold = stored_words == 8'd0 & ahead_taken & queue_low;
   assign fifo_push = queue_busy & !head_taken & !hold & stored_words != 8'(FIFO_DEPTH);
   assign pop = head_taken | fifo_push;
@@ -170,7 +170,7 @@ module hcp_framebuf (
     end else begin
       queue_write <= queue_step(queue_write, push_count);
       queue_read <= queue_read_next;
-      queue_words <= queue_words + 4'(push_count) - 4'(pop);
+      queue_words <= queue_words + 3'(push_count) - 3'(pop);
     end
   end
 
@@ -309,7 +309,7 @@ module hcp_framebuf (
   assign out_units = ahead_valid ? 5'(ahead_code) + 5'd1 : head_units;
   assign out_last = ahead_valid ? ahead_last : head_last;
 
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) queue_words + 4'(push_count) - 4'(pop) <= 4'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) 4'(queue_words) + 4'(push_count) - 4'(pop) <= 4'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n || !checking) !word1_valid || word0_valid);
 
 endmodule

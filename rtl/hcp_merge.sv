@@ -12,7 +12,7 @@ module hcp_merge (
 
   input  logic [4:0]   tail_units,
   input  logic [1:0]   rotate_words,
-  input  logic [3:0]   queue_words,
+  input  logic [2:0]   queue_words,
   input  logic         fifo_room,
 
   output logic         vector_valid,
@@ -50,8 +50,8 @@ module hcp_merge (
 
   logic [1:0]             vector_words;
   logic [1:0]             input_words;
-  logic [4:0]             queue_need;
-  logic [4:0]             ready_limit;
+  logic [3:0]             queue_need;
+  logic [3:0]             ready_limit;
   logic                   room_idle;
   logic                   room_taken;
   logic                   ready_next;
@@ -181,16 +181,16 @@ module hcp_merge (
   // word queue reservation
   // A vector can start at most two words, and one when it has 14 units or fewer. The tail holds one
   // more, and the vector that rec_ready would admit next is counted as full. While the SRAM FIFO has
-  // room, six words leave the eight-entry queue in the next six cycles, which gives the limit of 12,
-  // else 6. The size of a vector taken in this cycle arrives too late, so it is counted as two words
-  // until the input register holds it.
+  // room, six words leave the queue in the next six cycles, which gives the limit of 10, else 4.
+  // The size of a vector taken in this cycle arrives too late, so it is counted as two words until
+  // the input register holds it.
   assign input_words = !(|input_valid) ? 2'd0 : input_total >= 5'd15 ? 2'd2 : 2'd1;
-  assign queue_need = 5'(queue_words) + 5'(rotate_words) + 5'(tail_units != 5'd0) + 5'(vector_words) + 5'(input_words);
-  assign ready_limit = fifo_room ? 5'd12 : 5'd6;
+  assign queue_need = 4'(queue_words) + 4'(rotate_words) + 4'(tail_units != 5'd0) + 4'(vector_words) + 4'(input_words);
+  assign ready_limit = fifo_room ? 4'd10 : 4'd4;
 
   // the lane side arrives last, so it selects between two comparisons made beforehand
   assign room_idle = queue_need <= ready_limit;
-  assign room_taken = queue_need + 5'd2 <= ready_limit;
+  assign room_taken = queue_need + 4'd2 <= ready_limit;
   assign ready_next = input_load ? room_taken : room_idle;
 
   always_ff @(posedge clk) begin

@@ -13,7 +13,7 @@ module hcp_packer (
   input  logic [19:0]  vector_record_end,
   input  logic [19:0]  vector_suffix_age,
 
-  input  logic [3:0]   queue_words,
+  input  logic [2:0]   queue_words,
 
   output logic         word0_valid,
   output logic [511:0] word0_data,
@@ -118,7 +118,7 @@ module hcp_packer (
   // A tail sent now reaches the pins three cycles on, after the words in the rotate register and the
   // word queue less the two that leave meanwhile. Ages here are those of the next cycle, so the rule
   // fires at the last age that still meets 16 cycles.
-  assign ahead = queue_words + 4'(rotate_words);
+  assign ahead = 4'(queue_words) + 4'(rotate_words);
   assign old_due = tail_age >= 5'd13 || 6'(tail_age) + 6'(ahead) >= 6'd15;
   assign vector_due = suffix_age[0] >= 5'd14 || 6'(suffix_age[0]) + 6'(ahead) >= 6'd16;
 

@@ -84,7 +84,7 @@ module hcp_top (
   logic [19:0]       vector_suffix_age;
   logic [4:0]        tail_units;
   logic [1:0]        rotate_words;
-  logic [3:0]        queue_words;
+  logic [2:0]        queue_words;
   logic              fifo_room;
   logic              fifo_busy;
   logic              word0_valid;
