@@ -84,9 +84,10 @@ Admission limit
 
 The block keeps a virtual egress queue in units of 32 bits, which counts each accepted descriptor at
 6 units until its record size is known and drains by 16 units in each cycle in which ``egr_tready`` was
-high. Its exact update is given in the section Admission limit of the Jamalpur-HCP specification. When
-``egr_tready`` was high in cycle t-1 and the queue exceeds ``ADMIT_LIMIT`` (56 units), every
-``descN_ready`` is low in cycle t. When ``egr_tready`` was low in cycle t-1 the limit does not act.
+high. It also keeps a floor under the queue, built from the record sizes that are already known. The
+exact updates are given in the section Admission limit of the Jamalpur-HCP specification. When
+``egr_tready`` was high in cycle t-1 and the queue or the floor exceeds its bound (``ADMIT_LIMIT``,
+56 units, with the lower values that the specification gives), every ``descN_ready`` is low in cycle t. When ``egr_tready`` was low in cycle t-1 the limit does not act.
 When ``egr_tready`` was high in cycle t-1, every ``descN_ready`` is also low in cycle t while an
 accepted descriptor has waited two cycles or more for its lane. A context clear counts as a waiting
 descriptor of each lane that it clears for six cycles.
@@ -101,7 +102,11 @@ carry no order with respect to each other. A descriptor waits for at most four g
 The latency of a record is the cycle of the egress transfer that carries its last unit minus the
 cycle in which its descriptor was accepted. It is 11 cycles for a record that meets no queue and whose
 word is completed or followed at once. The requirement is 16 cycles for a descriptor accepted after a
-cycle with ``egr_tready`` high, while ``egr_tready`` stays high until its record is transferred.
+cycle with ``egr_tready`` high, while ``egr_tready`` stays high until its record is transferred. The block
+meets it except in two kinds of traffic, which the specification lists under Open cases in its section
+Admission limit: a switch at four per cycle from ordinary records to full headers (up to 22 cycles), and
+record sizes drawn independently at a mean of exactly 16 bytes from 2- and 6-unit or 2- to 6-unit
+records (up to 18 cycles).
 
 Egress stream
 =============

@@ -312,8 +312,22 @@ leaves partly filled. R, W and the drain pass through a register, and R is taken
 register rather than from the lane pins (see Lane ports), so a record's correction reaches V in cycle 9
 of its descriptor. Every correction is a refund, because no record is longer than 6 units and a clear
 is counted in full before its record exists. While V stays above 0, a late refund only keeps V above the
-backlog that it models. The floor at 0 breaks this, as described under Open case below. Two clears that
-merge in a lane (see Lane) are counted twice, and the surplus leaves V when it next drains to 0.
+backlog that it models. The floor at 0 breaks this: a refund that arrives while V sits at 0 is lost,
+and the refunds of the records then in flight later hold V below the backlog. Two clears that merge in
+a lane (see Lane) are counted twice, and the surplus leaves V when it next drains to 0.
+
+``hcp_steer`` therefore also keeps a known queue K, the same model with every record counted at its own
+size. A record enters K from the merge input register, seven cycles after its acceptance, together
+with the drain of the cycle seven cycles earlier:
+
+    K := max(0, K + (units of the data records in the merge input register) + W - 16 x (``egr_tready`` was high seven cycles ago))
+
+The floor F adds to K the descriptors accepted in the last seven cycles, counted at the smallest size
+among the data records that the merge input register held in the last five cycles (2 units while it
+held none), less 16 units for each of those seven cycles with ``egr_tready`` high. F never counts a
+refund, so it follows the backlog after a switch to larger records, once they have reached the merge
+input register for five cycles, and after an egress stall. While sizes vary it stays below V, since
+the records in flight are counted at the smallest size.
 
 While ``egr_tready`` was high in the previous cycle, every ``descN_ready`` is held low when V plus the
 wait charge exceeds the bound, and also while the wait age is two cycles or more. The wait age is the
@@ -321,10 +335,11 @@ number of cycles since the acceptance of the oldest descriptor in the ingress en
 own acceptance stamp, and the wait charge is 16 units for each of these cycles. A descriptor that is
 granted in the cycle still counts. Leaving it out would put the arbitration in front of the admission
 sum, a path of about 1.2 ns at the slow corner after placement, and counting it only holds the ports
-sooner, so every bound derived below still holds. The bound is
-``ADMIT_LIMIT`` (56 units), and 24 units while the SRAM FIFO of the frame buffer holds a word. While
-egress is stalled the limit is off, so the buffers absorb the stall, and ingress then waits until V has
-drained to the bound.
+sooner, so every bound derived below still holds. The ports are also held when F plus the wait charge
+exceeds the floor's bound. The bound is ``ADMIT_LIMIT`` (56 units), and 24 units while the SRAM FIFO of
+the frame buffer holds a word. The floor's bound is the same, less 17 units while the frame being filled
+has fewer than 240 units of room (see Frame ends below). While egress is stalled the limit is off, so
+the buffers absorb the stall, and ingress then waits until V and F have drained to their bounds.
 
 The limit follows from the latency budget. A record that finds V units ahead of it is delayed by V / 16
 cycles beyond the 11 of the pipeline. Four descriptors accepted in one cycle add 24 units, so a
@@ -342,6 +357,19 @@ A word that passes through the SRAM FIFO takes two cycles more than one that goe
 register, because it is written in one cycle and read in the next. The bound is therefore two words lower
 while the FIFO holds a word.
 
+Frame ends
+~~~~~~~~~~
+
+A frame that closes on its size leaves up to 15 units of its last word unused, and the next frame starts
+behind a 2-unit link header. These 17 units reach V and K as W only when the last word leaves the
+packer, after the descriptors that they delay were accepted. The records that can be packed before a
+descriptor accepted now are those of the last eight cycles of acceptances and the merge stages, at
+most 240 units, so ``hcp_packer`` reports a frame with less room than that and a tail that holds units,
+and the floor's bound is then 17 units lower. With full headers from an idle block, F equals V, and the
+lower bound keeps every record within 16 cycles. V keeps its bound at a frame's end: it counts the
+records in flight at 6 units, and a bound lowered for V as well would hold the bench's bursts of
+24-byte and 8-byte records to 3.92 descriptors per cycle.
+
 A descriptor can also wait in its ingress entry behind older descriptors for its lane, for at most four
 cycles (see Context clears). Descriptors accepted for other lanes while it waits reach the egress ahead
 of it. The egress drains 16 units in each cycle of the wait, and the wait charge of 16 units per cycle
@@ -355,29 +383,41 @@ The hold costs throughput only where one lane receives more than one descriptor 
 to one lane from all four ports enter at 0.67 per cycle (four in six cycles), against the lane's one per
 cycle.
 
-Open case
-~~~~~~~~~
+Open cases
+~~~~~~~~~~
 
-V relies on the refunds of recent records, and the floor at 0 can make it count them twice. With
-records of 15.25 bytes at four per cycle (the throughput workload), V gains 24 - 8.75 - 16 units per
-cycle and stays at 0, so the floor has already absorbed the excess of the descriptors whose refunds are
-still on their way, and those refunds then hold V at 0 once more. If the traffic then turns to full
-headers, as after a clear of all, V stays near 0 for the eight cycles in which the old refunds arrive,
-while the real backlog grows by 8 units per cycle, and the ports close only some seven cycles after
-that. Records accepted in between take more than 16 cycles: workload traffic followed at once by full
-headers at four per cycle reaches 23 to 25 cycles in simulation, and six cycles of 2-unit records
-followed after a short pause by full headers reach 20 to 23. A V that never understates the backlog must
-count every descriptor of unknown size at 6 units. At four per cycle that adds 8 units for each cycle
-of unknown sizes, 64 units for the eight cycles until a size reaches V, which alone exceeds the bound
-and would hold the throughput workload below four per cycle. The size is known at the end of lane stage
-5 and can reach a band register no earlier than cycle 7, where seven unknown cycles still fill the bound
-of 56 units with no room for a link header. Closing the case therefore needs either a lower admission
-rate or a latency budget for it, and it is left open. The bench runs this sequence (``test=burst``, in
-the run ``test=soak,burst``) and fails on it: both variants, first use and a clear of all, reach 23 to
-25 cycles. The latency also stays at 23 for the whole full-header phase. Each group of four full
-headers then leaves as a frame of its own, closed by the age rule of the flush, so the egress carries
-only 12 record units per cycle and acceptance settles at 2.0 descriptors per cycle instead of the 2.67
-that 6-unit records allow.
+The sizes of the records in flight are unknown for seven cycles after acceptance, and two kinds of
+legal traffic still take more than 16 cycles or run below four per cycle.
+
+With records of 15.25 bytes at four per cycle (the throughput workload), V gains 24 - 8.75 - 16 units
+per cycle and stays at 0, so the floor at 0 has already absorbed the excess of the descriptors whose
+refunds are still on their way. If the traffic then turns to full headers, as after a clear of all,
+those refunds hold V near 0 for eight cycles while the real backlog grows by 8 units per cycle. F sees
+the full headers once they have filled the merge input register for five cycles, twelve cycles after
+the switch, when the backlog has already grown by about 96 units. A V or F that never understates the
+backlog must count every descriptor of unknown size at 6 units. At four per cycle that adds 8 units for
+each cycle of unknown sizes, 56 units for the seven cycles until a size is known, which alone fills the
+bound and would hold the throughput workload below four per cycle. The size is known at the end of lane
+stage 5 and can reach a band register no earlier than cycle 7. Closing the case therefore needs either
+a lower admission rate or a latency budget for it, and it is left open. The bench runs this sequence
+(``test=burst``, in the run ``test=soak,burst``) and fails on it: records take up to 22 cycles after a
+switch to first use and up to 19 after a clear of all. Each group of four full headers then tends to
+leave as a frame of its own, closed by the age rule of the flush, and acceptance settles near 2.1
+descriptors per cycle instead of the 2.67 that 6-unit records allow.
+
+With record sizes drawn independently, a few vectors of large records in a row fill the word
+reservation of ``hcp_merge`` (see Merge and word queue) although the SRAM FIFO has room. ``rec_ready``
+then falls for a cycle, about four times in 1,000 cycles for records of 2 and 6 units at a mean of 15
+bytes, the lanes lower their ready a cycle later, a descriptor waits, and the wait age closes every
+port. Such records run at 3.94 descriptors per cycle instead of four. A queue of eight entries with
+limits of 12 and 6 words removes the pauses, but its 1,036 flops do not fit the top's 23 chains of 400
+flops, so the queue keeps six entries. At a mean of exactly 16 bytes the egress is the bottleneck and V
+stays above 0, so it counts the records in flight at 6 units and holds the ports early, while F counts
+them at 2 units. Records of 2 and 6 units then take up to 18 cycles, and records of 2 to 6 units up to
+17 (``test=size_mix``). Records of 3 and 5 units at 16 bytes, and records of 2 to 6 units at 15 bytes,
+meet the latency. A floor that counts the records in flight at the mean size of the last seven cycles
+keeps every record of these mixes within 16 cycles, but holds the 15-byte mix of 2 and 6 units further
+below four per cycle.
 
 Context clears
 --------------
@@ -450,41 +490,50 @@ keep the units that pass a waiting descriptor within the same 80 units.
 Throughput
 ----------
 
-Egress carries 16 units per cycle. Four descriptors per cycle are sustained when each cycle's four go to
-four different lanes, their age order allows it, and records average 15.5 bytes or less with bursts
-that stay under the admission limit. Frames close on vector boundaries, so a frame carries
-2 header units and loses part of a vector at its end. At exactly 16-byte records every vector is 16
-units, the frame closes at 1,010 units (2 + 63 x 16) and its last word carries 2 units, so 252 records
-leave in 64 word cycles. The long-run rate is then 3.94 per cycle, reached once the virtual queue has grown to
-the limit, and the bench measures 3.938 (16-byte phase of the merge test). The egress itself bounds this
-case at about 3.98 per cycle: a 64-word frame has 1,022 units behind its link header, which hold 255
-records of 4 units. The difference comes from closing frames on vector boundaries. Closing a frame
-inside a vector would need a second rotation of the vector in the same cycle, which costs a second
-768-bit shifter, so the packer is left as it is, and this case stays open: at exactly 16-byte records
-the block sustains 3.94 descriptors per cycle, not 4.
+The block must sustain four descriptors per cycle while records average 16 bytes or less, provided that
+each cycle's four descriptors go to four different lanes. Egress carries 16 units per cycle, and below
+a mean of 16 bytes it has room for the link headers and the ends of frames.
+
+Frames close on vector boundaries, so a frame carries 2 header units and loses part of a vector at its
+end. At exactly 16-byte records every vector is 16 units, the frame closes at 1,010 units (2 + 63 x 16)
+and its last word carries 2 units, so 252 records leave in 64 word cycles, 3.94 per cycle. The egress
+itself bounds this case at about 3.98 per cycle: a 64-word frame has 1,022 units behind its link header,
+which hold 255 records of 4 units. Closing a frame inside a vector would need a second rotation of the
+vector in the same cycle, which costs a second 768-bit shifter, so the packer is left as it is. At a
+mean of exactly 16 bytes the block therefore falls short of the requirement. With sizes drawn at
+random it also falls short below 16 bytes, because the word reservation pauses the merge (see Open
+cases).
+
+The bench measures these rates with egress always ready (bench of commit c219689, seed 21 for the drawn
+mixes, 6,000 cycles after 400 of the same traffic):
 
 .. list-table::
    :header-rows: 1
 
-   * - record mean
-     - units offered per cycle
-     - record units per frame
-     - long-run descriptors per cycle
-   * - 12 bytes
-     - 12
-     - about 1,010
-     - 4.00
-   * - 15.5 bytes
-     - 15.5
-     - about 1,009
-     - 4.00
-   * - 16 bytes
-     - 16
-     - 1,008
-     - 3.94
-
-The throughput workload runs at a mean of 15 to 15.5 bytes, at which egress has a spare word cycle in
-every frame and the limit does not act.
+   * - records
+     - mean
+     - descriptors per cycle
+   * - throughput workload
+     - 15.26 bytes
+     - 4.000
+   * - drawn, 2 and 6 units
+     - 15 bytes
+     - 3.944
+   * - drawn, 2 to 6 units
+     - 15 bytes
+     - 3.990
+   * - exactly 4 units
+     - 16 bytes
+     - 3.938
+   * - drawn, 3 and 5 units
+     - 16 bytes
+     - 3.893
+   * - drawn, 2 to 6 units
+     - 16 bytes
+     - 3.868
+   * - drawn, 2 and 6 units
+     - 16 bytes
+     - 3.799
 
 Merge and word queue
 --------------------

@@ -115,3 +115,80 @@ workload to 3.4 per cycle, the refunded queue misses this case, and the two late
 less or more while losing throughput elsewhere. Closing it needs the record size before stage 5 of the
 lane, a shorter pipeline, or a flush that does not close frames while records keep arriving, which
 changes the link format. It stays open.
+
+Floor from known sizes and frame ends
+=====================================
+
+Four bench tests were added for legal traffic at four per cycle: full headers from an idle block
+(``test=first_use``), a step from 2-unit to 5-unit records (``test=size_step``), the return from egress
+stalls of 1 to 40 cycles (``test=stall_return``), and record sizes drawn at random at means of 15 and 16
+bytes (``test=size_mix``), in the run ``test=first_use,size_step,stall_return,size_mix +seed=21``. On the
+RTL of 2967f6a every part failed:
+
+::
+
+   NOTE size_step: ... 39 of 5,779 over 16, worst 18
+   first_use: 247 of 512 records over 16 cycles, worst 18
+   stall_return: 78 records over 16 after stalls of 12 to 39 cycles, worst 18
+   NOTE size_mix_descriptors_per_cycle 3.9440
+
+Two causes were read from the traces. After a step to larger records or an egress stall, the virtual
+queue had sat at 0 while refunds of records in flight were still on their way; those refunds then held
+it below the backlog, by 32 units after the step and by about the refunds in flight at the start of a
+stall. With full headers at the egress rate, the unused units and link header of a frame closed on its
+size reached the queue only as the last word left, after the descriptors that they delay were accepted
+with the queue near its bound.
+
+The fix (908ddbf, c219689) keeps a second, known queue, in which each record enters at its own size from
+the merge input register seven cycles after its acceptance, with the drain of seven cycles ago. A floor
+adds the last seven cycles of acceptances at the smallest record size of the last five cycles, and the
+ports are also held when the floor exceeds the bound, which is 17 units lower while the frame has fewer
+than 240 units of room (specification, Admission limit). Forms tried on the RTL alone, with the bench's
+quick build (Verilator, seed 21 and the seed-1 run of workload to clear):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - first_use, size_step, stall_return over 16
+     - size_mix 15 bytes, 2 and 6 units
+     - size_mix 16 bytes, 2 and 6 units
+     - merge bursts
+   * - 2967f6a
+     - 247, 39, 78
+     - 3.944
+     - 3.799, worst 18
+     - 3.996
+   * - each descriptor counted at the mean size of the last 8 records, refunded by its stamp
+     - (latency test: full-header burst 18)
+     - not run
+     - not run
+     - 3.328
+   * - floor at the smallest size of 8 cycles, both bounds lowered at a frame's end, 8-entry word queue
+     - 0, 7 (worst 17), 0
+     - 3.997
+     - 3.853, worst 20
+     - 3.918
+   * - floor at the mean size of 7 cycles, 8-entry queue
+     - 0, 0, 0
+     - 3.873
+     - 3.755
+     - 3.707
+   * - floor at the smallest size of 5 cycles, floor's bound lowered at a frame's end, 8-entry queue
+       (908ddbf)
+     - 0, 0, 0
+     - 3.997
+     - 3.856, worst 18
+     - 3.996
+   * - the same with the 6-entry queue (c219689)
+     - 0, 0, 0
+     - 3.944
+     - 3.799, worst 18
+     - 3.996
+
+The eight-entry word queue, with the reservation's limits raised to 12 and 6 words, removed the pauses
+of the merge that hold the 15-byte mix of 2- and 6-unit records at 3.944. It added 1,036 flops, and the
+top's placement stopped in scan stitching: ``9893 clk flops do not fit 23 chains of 400``. The queue went
+back to six entries in c219689, so that mix stays a miss, and so do the drawn mixes at 16 bytes. The
+burst part of ``test=soak,burst`` reaches 22 cycles with the six-entry queue (19 to 20 with eight). The
+build of c219689 was not yet laid out when this record was written.
