@@ -280,3 +280,55 @@ reader measured every pin-to-lane-pin length on the top's floorplan and fitted t
      - The README still named the west-edge scan pins as a weakness.
      - The README is updated with the next build's figures.
      - README.
+
+Admission floor
+===============
+
+The floor from known record sizes and its lower bound near a frame's end (specification, Admission
+limit) were reviewed by a reader who had not written them, with the specification, the interface and
+the RTL, by working legal traffic through them and running the cases in a copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - serious
+     - Records in fixed groups per cycle, four cycles of 5-unit records and then four of 2-unit records
+       (14 bytes), run at 3.555 descriptors per cycle (4.000 without the floor). A bubble in the merge
+       input register leaves only 5-unit cycles in the floor's five-cycle history, the floor counts the
+       2-unit records in flight at 5 units and closes the ports, and each hold makes the next bubble.
+     - None yet. Counting the records in flight at 2 units restores 4.000 but brings back the misses of
+       ``first_use`` and ``size_step`` (247 and 39 records over 16 cycles). Listed in the specification
+       (Admission limit, Open cases).
+     - Open. The bench has no such pattern.
+   * - A2
+     - serious
+     - Full headers at four per cycle: a frame closed on its size can start a mode in which the age rule
+       flushes the tail of every second vector, with records at 17 and 18 cycles until the traffic
+       changes. It is present without the floor as well.
+     - None yet. Counting the unused units and link header of a held tail in both sums is a direction.
+       Listed in the specification.
+     - Open.
+   * - A3
+     - serious
+     - ``FLUSH_TIMEOUT`` at 1 or 2: full headers from an idle block take up to 17 cycles (59 of 512
+       records). Present without the floor as well (355 records).
+     - None yet. Listed in the specification.
+     - Open.
+   * - A4
+     - minor
+     - The specification said that F equals V for full headers from an idle block; in the first seven
+       cycles F counts them at 2 units.
+     - Wording corrected.
+     - Specification.
+   * - A5
+     - minor
+     - The specification did not say that the floor's comparison counts the cycle's acceptances at 6
+       units.
+     - Stated.
+     - Specification.

@@ -326,8 +326,11 @@ The floor F adds to K the descriptors accepted in the last seven cycles, counted
 among the data records that the merge input register held in the last five cycles (2 units while it
 held none), less 16 units for each of those seven cycles with ``egr_tready`` high. F never counts a
 refund, so it follows the backlog after a switch to larger records, once they have reached the merge
-input register for five cycles, and after an egress stall. While sizes vary it stays below V, since
-the records in flight are counted at the smallest size.
+input register for five cycles, and after an egress stall. While sizes vary within every five cycles
+it stays near or below V. A run of four or more cycles of larger records followed by smaller ones makes
+it count the smaller records in flight at the larger size, and it then holds the ports early (see Open
+cases). A cycle in which the merge input register holds no record leaves the smallest size to the
+other four cycles.
 
 While ``egr_tready`` was high in the previous cycle, every ``descN_ready`` is held low when V plus the
 wait charge exceeds the bound, and also while the wait age is two cycles or more. The wait age is the
@@ -336,7 +339,7 @@ own acceptance stamp, and the wait charge is 16 units for each of these cycles. 
 granted in the cycle still counts. Leaving it out would put the arbitration in front of the admission
 sum, a path of about 1.2 ns at the slow corner after placement, and counting it only holds the ports
 sooner, so every bound derived below still holds. The ports are also held when F plus the wait charge
-exceeds the floor's bound. The bound is ``ADMIT_LIMIT`` (56 units), and 24 units while the SRAM FIFO of
+exceeds the floor's bound, with the descriptors accepted in the cycle counted at 6 units, as for V. The bound is ``ADMIT_LIMIT`` (56 units), and 24 units while the SRAM FIFO of
 the frame buffer holds a word. The floor's bound is the same, less 17 units while the frame being filled
 has fewer than 240 units of room (see Frame ends below). While egress is stalled the limit is off, so
 the buffers absorb the stall, and ingress then waits until V and F have drained to their bounds.
@@ -365,8 +368,9 @@ behind a 2-unit link header. These 17 units reach V and K as W only when the las
 packer, after the descriptors that they delay were accepted. The records that can be packed before a
 descriptor accepted now are those of the last eight cycles of acceptances and the merge stages, at
 most 240 units, so ``hcp_packer`` reports a frame with less room than that and a tail that holds units,
-and the floor's bound is then 17 units lower. With full headers from an idle block, F equals V, and the
-lower bound keeps every record within 16 cycles. V keeps its bound at a frame's end: it counts the
+and the floor's bound is then 17 units lower. With full headers from an idle block, F equals V from the
+eighth cycle of the burst, when their sizes are known, and the lower bound keeps every record within 16
+cycles. In the first seven cycles F counts them at 2 units, and V alone holds the ports. V keeps its bound at a frame's end: it counts the
 records in flight at 6 units, and a bound lowered for V as well would hold the bench's bursts of
 24-byte and 8-byte records to 3.92 descriptors per cycle.
 
@@ -418,6 +422,17 @@ them at 2 units. Records of 2 and 6 units then take up to 18 cycles, and records
 meet the latency. A floor that counts the records in flight at the mean size of the last seven cycles
 keeps every record of these mixes within 16 cycles, but holds the 15-byte mix of 2 and 6 units further
 below four per cycle.
+
+Three further cases were found by working patterns through the design, and the bench does not run them.
+Records in fixed groups per cycle, four cycles of 5-unit records and then four of 2-unit records (a mean
+of 14 bytes), run at 3.56 descriptors per cycle instead of four, because F counts the 2-unit records in
+flight at 5 units once a bubble in the merge input register has left only 5-unit cycles in its history.
+Other such patterns at 15.1 to 15.6 bytes run at 3.22 to 3.64. With full headers at four per cycle, a
+frame that closes on its size can start a mode in which the age rule flushes the tail of every second
+vector: each flush adds unused units and a link header that reach V and K only as the word leaves, the
+word queue stays at five or six words, and records take 17 or 18 cycles until the traffic changes. With
+``FLUSH_TIMEOUT`` at 1 or 2, full headers from an idle block take up to 17 cycles (59 of 512 records),
+because every gap in acceptance flushes a partly filled word; values of 3 to 5 meet 16 cycles.
 
 Context clears
 --------------

@@ -648,6 +648,42 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0 (global)
      - DRC, LVS and the routing check pass
      - 59,824 placed cells; drop 1.69%; clock slew 62.3 ps at TT on 2 pins (fails); skew 64.5 ps, port skew 27.3 ps; tap spread 9.3 ps, skew over both levels 87.7 ps at SS and 61.1 ps at FF (pass), insertion 452.5 ps; flat setup -3.9 ps (the lane's path), hold +1.3 ps (FF); every lane budget holds at both corners
+   * - ``lane-r7``
+     - 9184b42, ``make signoff`` from a fresh clone in an emptied build folder, 8 threads
+     - GDS, full sign-off: OPEN on hold and the bench rows
+     - +3.5 ps at sign-off (SS); +5.7 ps after the ECO (flow)
+     - 0 ps at sign-off
+     - -2.4 ps at sign-off (FF), 9 endpoints, ``desc_data[33]``; -2.5 ps after the ECO (flow)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 12,855 cells; SLVT 22.0%, hold cells 0.89%; the build's logs were on a machine that was replaced, and only these figures were kept
+   * - ``top-r7``
+     - 9184b42, as ``lane-r7``, on its views, 12 threads
+     - GDS, full sign-off, flat timing and clock report with ``lane-r7``: FAIL on a slew of 150.1 ps on ``u_lane3/scan_in[6]`` and setup, which had no pending rows
+     - -1.0 ps after the ECO (flow); -6.4 ps at sign-off (SS), 1 endpoint, ``u_merge/rec_ready[0]``
+     - not kept
+     - +6.5 ps after the ECO (flow) and in flat timing at FF
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - clock slew passes; skew across both levels 79.1 ps at SS and 57.6 ps at FF, taps 6.1 and 6.4 ps, insertion 442.9 ps; flat setup -6.4 ps, hold +13.1 ps (SS) and +6.5 ps (FF)
+   * - ``lane-r8``
+     - 2967f6a to 5_route, then e0ae996 (clock nets kept by trace) for the ECO and the views, whose lane sources are those of c219689; ``make signoff``, 8 threads
+     - GDS, full sign-off (runs/signoff_lane_r8.txt): OPEN on the bench rows alone when run with the current rows
+     - -30.4 ps routed before the ECO; +7.2 ps after it (flow); +8.3 ps at sign-off (SS)
+     - -915.7 ps before the ECO; 0 ps after it (flow) and at sign-off
+     - -4.1 ps before the ECO; -0.0 ps after it (flow); +0.4 ps at sign-off (FF)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 12,866 cells; SLVT 22.1%, hold cells 0.88%; drop passes
+   * - ``top-r8``
+     - c219689 (admission floor, six-entry word queue), on the views of ``lane-r8``, 12 threads; a first start at 908ddbf (eight-entry word queue) stopped in placement: ``9893 clk flops do not fit 23 chains of 400``
+     - GDS, full sign-off (runs/signoff_top_r8.txt), flat timing and clock report with ``lane-r8``: FAIL on IR drop and a stale slew row, OPEN on setup, the lane level and the bench rows
+     - -69.7 ps routed before the ECO; -63.4 ps after it (flow); -66.5 ps at sign-off (SS), 4 endpoints, ``desc3_valid`` to ``u_ingress0/ready_q``
+     - -2,031.8 ps before the ECO; -251.1 ps after it (flow); -263.4 ps at sign-off
+     - -0.8 ps before the ECO; +9.8 ps after it (flow); +7.8 ps at sign-off (FF)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 60,665 cells; SLVT 19.5%, hold cells 0.67%; drop 1.98% on VSS (fails); the ECO kept the wires of 1,196 clock nets; skew across both levels 78.9 ps at SS and 65.2 ps at FF, taps 7.9 and 6.8 ps, insertion 443.5 ps; flat setup -67.2 ps, hold +14.6 ps (SS) and +7.8 ps (FF); every lane budget holds at both corners
    * - ``top-p6``
      - 016ff8a (lane clock lead from the view before the tree, path delays to the lane scan input budget), the top from linking to global route on ``top-r5``'s netlist and lane views, 6 threads
      - global route and its repair (runs/top_lane_budget.rst)
@@ -721,6 +757,7 @@ Records of the runs that decided something:
 - Far registers on a top clock leaf (``clock_trees.rst``, ``top-cts-r7``) and the lane ECO's setup
   margin against the reroute (``top_eco_estimate.rst``, ``lane-r6m40``).
 - The ECO's setup margin on the lane's input paths (``lane_inputs_window.rst``, ``lane-r6h``).
+- The admission floor and the word queue's depth (``admission.rst``, ``top-r8``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
@@ -728,5 +765,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` and ``top_routed.png`` from ``lane-r6`` and ``top-r6`` (drawn by
+``lane_routed.png`` and ``top_routed.png`` from ``lane-r8`` and ``top-r8`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).
