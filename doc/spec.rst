@@ -323,14 +323,15 @@ with the drain of the cycle seven cycles earlier:
     K := max(0, K + (units of the data records in the merge input register) + W - 16 x (``egr_tready`` was high seven cycles ago))
 
 The floor F adds to K the descriptors accepted in the last seven cycles, counted at the smallest size
-among the data records that the merge input register held in the last five cycles (2 units while it
-held none), less 16 units for each of those seven cycles with ``egr_tready`` high. F never counts a
+among the data records of the last five cycles in which the merge input register held data records (2
+units while it has held none since reset), less 16 units for each of those seven cycles with
+``egr_tready`` high. F never counts a
 refund, so it follows the backlog after a switch to larger records, once they have reached the merge
 input register for five cycles, and after an egress stall. While sizes vary within every five cycles
-it stays near or below V. A run of four or more cycles of larger records followed by smaller ones makes
+it stays near or below V. A run of five or more cycles of larger records followed by smaller ones makes
 it count the smaller records in flight at the larger size, and it then holds the ports early (see Open
-cases). A cycle in which the merge input register holds no record leaves the smallest size to the
-other four cycles.
+cases). A cycle in which the merge input register holds no data record leaves the five sizes as they
+are, so that a gap in the traffic does not shorten the history to the larger records.
 
 While ``egr_tready`` was high in the previous cycle, every ``descN_ready`` is held low when V plus the
 wait charge exceeds the bound, and also while the wait age is two cycles or more. The wait age is the

@@ -77,8 +77,15 @@ module hcp_steer #(
   logic [2:0]                       recent_drains;
   logic [2:0]                       known_smallest;
   logic [SIZE_HISTORY-1:0][2:0]     size_history;
+  logic [SIZE_HISTORY-1:0][2:0]     history_next;
+  logic [2:0]                       smallest_next;
   logic [2:0]                       smallest_size;
-  logic [7:0]                       recent_units;
+  logic [QUEUE_WIDTH-1:0]           known_next;
+  logic [4:0]                       count_kept;
+  logic [2:0]                       drains_kept;
+  logic signed [QUEUE_WIDTH:0]      floor_kept_next;
+  logic signed [QUEUE_WIDTH:0]      floor_kept;
+  logic [2:0]                       last_accepted;
   logic signed [QUEUE_WIDTH:0]      floor_base;
   logic [CORRECTION_WIDTH-1:0]      correction;
   logic [QUEUE_WIDTH:0]             correction_wide;
@@ -332,9 +339,9 @@ module hcp_steer #(
   // queue is the same model with every record counted at its own size, which the merge input register
   // shows seven cycles after the acceptance, and with the drain of seven cycles ago. The last seven
   // cycles of acceptances are added at the smallest size among the records of the last five cycles in
-  // the merge input register, less their drain, and the ports are also held when that floor exceeds
-  // the bound. It follows the backlog once sizes have risen for five cycles, and stays below the queue
-  // while they vary.
+  // which the merge input register held records, less their drain, and the ports are also held when
+  // that floor exceeds the bound. It follows the backlog once sizes have risen for five such cycles,
+  // and stays below the queue while they vary within every five.
   for (genvar k = 0; k < 4; k++) begin : g_known
     assign known[k] = taken_valid[k] & !taken_clear[k];
   end
@@ -354,6 +361,10 @@ module hcp_steer #(
 
   assign known_sum = (QUEUE_WIDTH + 1)'(known_queue) + (QUEUE_WIDTH + 1)'(known_units) + (QUEUE_WIDTH + 1)'(waste_units)
                    - (recent_drain[KNOWN_DELAY-1] ? (QUEUE_WIDTH + 1)'(WORD_UNITS) : '0);
+  assign known_next = known_sum[QUEUE_WIDTH] ? '0 : known_sum[QUEUE_WIDTH-1:0];
+
+  // a cycle without records leaves the history as it is
+  assign history_next = |known ? {size_history[SIZE_HISTORY-2:0], known_smallest} : size_history;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -364,32 +375,51 @@ module hcp_steer #(
       recent_drains <= '0;
       size_history <= '1;
     end else begin
-      known_queue <= known_sum[QUEUE_WIDTH] ? '0 : known_sum[QUEUE_WIDTH-1:0];
+      known_queue <= known_next;
       recent_accept <= {recent_accept[KNOWN_DELAY-2:0], accept};
       recent_drain <= {recent_drain[KNOWN_DELAY-2:0], egr_tready};
-      recent_count <= recent_count + 5'(accept[0]) + 5'(accept[1]) + 5'(accept[2]) + 5'(accept[3])
-                    - 5'(recent_accept[KNOWN_DELAY-1][0]) - 5'(recent_accept[KNOWN_DELAY-1][1])
-                    - 5'(recent_accept[KNOWN_DELAY-1][2]) - 5'(recent_accept[KNOWN_DELAY-1][3]);
-      recent_drains <= recent_drains + 3'(egr_tready) - 3'(recent_drain[KNOWN_DELAY-1]);
-      size_history <= {size_history[SIZE_HISTORY-2:0], known_smallest};
+      recent_count <= count_kept + 5'(accept[0]) + 5'(accept[1]) + 5'(accept[2]) + 5'(accept[3]);
+      recent_drains <= drains_kept + 3'(egr_tready);
+      size_history <= history_next;
     end
   end
 
-  // a cycle without records leaves 7, which the minimum passes over; 2 units while none is known
+  // 2 units while no record is known since reset
   always_comb begin
-    smallest_size = 3'd7;
+    smallest_next = 3'd7;
     for (int h = 0; h < SIZE_HISTORY; h++) begin
-      if (size_history[h] < smallest_size) begin
-        smallest_size = size_history[h];
+      if (history_next[h] < smallest_next) begin
+        smallest_next = history_next[h];
       end
     end
-    if (smallest_size > 3'(ITEM_UNITS) || smallest_size < 3'd2) begin
-      smallest_size = 3'd2;
+    if (smallest_next > 3'(ITEM_UNITS) || smallest_next < 3'd2) begin
+      smallest_next = 3'd2;
     end
   end
 
-  assign recent_units = 8'(smallest_size) * 8'(recent_count);
-  assign floor_base = (QUEUE_WIDTH + 1)'(known_queue) + (QUEUE_WIDTH + 1)'(recent_units) - (QUEUE_WIDTH + 1)'({recent_drains, 4'b0});
+  // The floor is prepared a cycle ahead without the acceptances and the drain of this cycle, which
+  // arrive late and are added from their registers in the next. Taken whole, the minimum and the
+  // product set the slowest path into the ports' ready flops (-22 ps at the slow corner in top-r8).
+  assign count_kept = recent_count - 5'(recent_accept[KNOWN_DELAY-1][0]) - 5'(recent_accept[KNOWN_DELAY-1][1])
+                    - 5'(recent_accept[KNOWN_DELAY-1][2]) - 5'(recent_accept[KNOWN_DELAY-1][3]);
+  assign drains_kept = recent_drains - 3'(recent_drain[KNOWN_DELAY-1]);
+  assign floor_kept_next = (QUEUE_WIDTH + 1)'(known_next) + (QUEUE_WIDTH + 1)'(8'(smallest_next) * 8'(count_kept))
+                         - (QUEUE_WIDTH + 1)'({drains_kept, 4'b0});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smallest_size <= 3'd2;
+      floor_kept <= '0;
+    end else begin
+      smallest_size <= smallest_next;
+      floor_kept <= floor_kept_next;
+    end
+  end
+
+  assign last_accepted = 3'(recent_accept[0][0]) + 3'(recent_accept[0][1]) + 3'(recent_accept[0][2])
+                       + 3'(recent_accept[0][3]);
+  assign floor_base = floor_kept + (QUEUE_WIDTH + 1)'(5'(smallest_size) * 5'(last_accepted))
+                    - (recent_drain[0] ? (QUEUE_WIDTH + 1)'(WORD_UNITS) : '0);
 
   // The acceptances arrive late in the cycle, so they select one of five prepared sums. While the SRAM
   // FIFO holds words, each word passes its write and read, so the bound is two words lower. While the

@@ -85,9 +85,15 @@ add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # frame-buffer SRAMs, whose supply bars run on M4
 # Each SRAM draws 3 mW, so the straps over them are wider than the band's.
+# The grid's halo is one row shallower than the placement halo. At the full
+# halo the core straps stopped short of the VSS rail of the first row above
+# the SRAMs, which then reached the grid only in the gaps between the pairs
+# (13.9 mV, 1.98%, in top-r8).
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set sram_grid_halo_y [expr { $::env(MACRO_ROWS_HALO_Y) - $row_height }]
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)] -grid_over_boundary
+  -halo [list $::env(MACRO_ROWS_HALO_X) $sram_grid_halo_y \
+    $::env(MACRO_ROWS_HALO_X) $sram_grid_halo_y] -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.408 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
