@@ -38,6 +38,7 @@ module hcp_tb;
   localparam int GROUPS_SWITCH = 3;
   localparam int GROUPS_DRAWN = 4;
   localparam int GROUPS_FIRST_USE = 5;
+  localparam int GROUPS_ALTERNATING = 6;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -1148,6 +1149,10 @@ module hcp_tb;
       end
     end else if (group_pattern == GROUPS_FIRST_USE) begin
       sizes = '{RECORD_UNITS_MAX, RECORD_UNITS_MAX, RECORD_UNITS_MAX, RECORD_UNITS_MAX};
+    end else if (group_pattern == GROUPS_ALTERNATING) begin
+      for (int p = 0; p < 4; p++) begin
+        sizes[p] = (group_count % 8) < 4 ? 5 : 2;
+      end
     end else begin
       group_sizes(chance(25) ? 16 : 15, sizes);
     end
@@ -1159,7 +1164,7 @@ module hcp_tb;
         next_data[p] = switch_descriptor(lanes[p], sizes[p], presented_expect[p]);
         continue;
       end
-      if (group_pattern == GROUPS_FIRST_USE || group_pattern == GROUPS_DRAWN) begin
+      if (group_pattern == GROUPS_FIRST_USE || group_pattern == GROUPS_DRAWN || group_pattern == GROUPS_ALTERNATING) begin
         presented_expect[p] = sizes[p];
       end
       if (group_pattern == GROUPS_FIRST_USE) begin
@@ -1167,7 +1172,7 @@ module hcp_tb;
                                        16'(random64()), 12'(random64()), 19'(random64()));
         continue;
       end
-      if (group_pattern == GROUPS_DRAWN) begin
+      if (group_pattern == GROUPS_DRAWN || group_pattern == GROUPS_ALTERNATING) begin
         next_data[p] = shaped_descriptor(port_destination(p, lanes[p]), sizes[p], drawn_full_address);
         continue;
       end
@@ -4063,6 +4068,59 @@ module hcp_tb;
     finish_run();
   endtask
 
+  // One record size per group, four groups of 5 units (three groups and a difference) and then four of 2
+  // units, a mean of 14 bytes, four lanes in every cycle and egress always ready. The rate must be four per
+  // cycle, taken as 3.99 over 3,000 cycles after 400 of the same traffic, a loss of 30 descriptors.
+  task automatic test_size_groups();
+    longint start;
+    longint window;
+    longint violations_before;
+    int over;
+    real rate;
+    real bytes_mean;
+
+    first_reset();
+    warm_every_destination();
+    start_phase();
+    violations_before = latency_violations;
+    drawn_full_address = 0;
+    group_count = 0;
+    group_pattern = GROUPS_ALTERNATING;
+    traffic_mode = TRAFFIC_GROUPS;
+    wait_cycles(400);
+    measured_accepts = 0;
+    measured_records = 0;
+    measured_units = 0;
+    refused_cycles = 0;
+    measure_on = 1;
+    start = cycle;
+    wait_cycles(3000);
+    measure_on = 0;
+    window = cycle - start;
+    rate = real'(measured_accepts) / real'(window);
+    traffic_mode = TRAFFIC_QUEUED;
+    wait_drained();
+    drawn_full_address = -1;
+
+    bytes_mean = measured_records == 0 ? 0.0 : 4.0 * real'(measured_units) / real'(measured_records);
+    over = int'(latency_violations - violations_before);
+    $display("NOTE size_groups: four groups of 5 units, then four of 2 units, mean 14.00 bytes (%0.3f measured): %0.4f descriptors per cycle over %0d cycles, %0d cycles with a descriptor refused, worst latency %0d, %0d records over %0d cycles",
+             bytes_mean, rate, window, refused_cycles, phase_worst_latency, over, LATENCY_TARGET);
+    if (measured_records != measured_accepts || bytes_mean < 13.75 || bytes_mean > 14.25) begin
+      fail($sformatf("size groups: %0d of %0d measured descriptors came out at %0.3f bytes, sent for 14.00", measured_records,
+                     measured_accepts, bytes_mean));
+    end
+    if (rate < 3.99) begin
+      fail($sformatf("size groups: four ports to four lanes with alternating groups of 5- and 2-unit records (14.00 bytes) sustained %0.4f descriptors per cycle against 3.99",
+                     rate));
+    end
+    if (over != 0) begin
+      fail($sformatf("size groups: %0d records of alternating groups of 5- and 2-unit records took more than %0d cycles from acceptance to the transfer of their last unit, the worst %0d",
+                     over, LATENCY_TARGET, phase_worst_latency));
+    end
+    finish_run();
+  endtask
+
   // start
   initial begin
     errors = 0;
@@ -4278,6 +4336,7 @@ module hcp_tb;
           "size_step": test_size_step();
           "stall_return": test_stall_return();
           "size_mix": test_size_mix();
+          "size_groups": test_size_groups();
           default: fatal($sformatf("unknown test %s", run_tests[t]));
         endcase
       end
