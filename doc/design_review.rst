@@ -302,10 +302,13 @@ the RTL, by working legal traffic through them and running the cases in a copy o
        (14 bytes), run at 3.555 descriptors per cycle (4.000 without the floor). A bubble in the merge
        input register leaves only 5-unit cycles in the floor's five-cycle history, the floor counts the
        2-unit records in flight at 5 units and closes the ports, and each hold makes the next bubble.
-     - None yet. Counting the records in flight at 2 units restores 4.000 but brings back the misses of
-       ``first_use`` and ``size_step`` (247 and 39 records over 16 cycles). Listed in the specification
-       (Admission limit, Open cases).
-     - Open. The bench has no such pattern.
+     - A cycle in which the merge input register holds no data record leaves the size history as it is,
+       and the pattern runs at 4.000. Runs of five or more cycles of larger records followed by smaller
+       ones still hold the ports (specification, Admission limit, Open cases). Counting the records in
+       flight at 2 units also restores 4.000 but brings back the misses of ``first_use`` and
+       ``size_step`` (247 and 39 records over 16 cycles).
+     - Bench test ``size_groups``, which fails at 3.555 per cycle before the change and passes at 4.000
+       after it.
    * - A2
      - serious
      - Full headers at four per cycle: a frame closed on its size can start a mode in which the age rule

@@ -424,13 +424,20 @@ meet the latency. A floor that counts the records in flight at the mean size of 
 keeps every record of these mixes within 16 cycles, but holds the 15-byte mix of 2 and 6 units further
 below four per cycle.
 
-Three further cases were found by working patterns through the design, and the bench does not run them.
-Records in fixed groups per cycle, four cycles of 5-unit records and then four of 2-unit records (a mean
-of 14 bytes), run at 3.56 descriptors per cycle instead of four, because F counts the 2-unit records in
-flight at 5 units once a bubble in the merge input register has left only 5-unit cycles in its history.
-Other such patterns at 15.1 to 15.6 bytes run at 3.22 to 3.64. With full headers at four per cycle, a
-frame that closes on its size can start a mode in which the age rule flushes the tail of every second
-vector: each flush adds unused units and a link header that reach V and K only as the word leaves, the
+Records in fixed groups of one size per cycle fall below four per cycle when a run of five or more
+cycles of larger records is followed by smaller ones, because F then counts the smaller records in
+flight at the larger size. Runs of five or six cycles of 6-unit records followed by 2-unit records, at
+12.7 to 15.4 bytes, run at 3.27 to 3.75 descriptors per cycle. Runs of four cycles of 6-unit records
+followed by 2-unit records, at 12.3 to 15.1 bytes, run at 3.91 to 3.98, held by the word reservation as
+the drawn sizes are. Runs of four cycles of 5-unit records followed by 2- or 3-unit records run at four
+per cycle (``test=size_groups`` for the 14-byte case). At exactly 16 bytes, six cycles of 6-unit records
+followed by six of 2-unit records run at 3.06 per cycle with records up to 18 cycles. These rates come
+from fixed patterns run in a copy of the bench (run record Admission limit and latency in the bench,
+section Size history over gaps).
+
+Two further cases were found by working patterns through the design, and the bench does not run them.
+With full headers at four per cycle, a frame that closes on its size can start a mode in which the age
+rule flushes the tail of every second vector: each flush adds unused units and a link header that reach V and K only as the word leaves, the
 word queue stays at five or six words, and records take 17 or 18 cycles until the traffic changes. With
 ``FLUSH_TIMEOUT`` at 1 or 2, full headers from an idle block take up to 17 cycles (59 of 512 records),
 because every gap in acceptance flushes a partly filled word; values of 3 to 5 meet 16 cycles.

@@ -192,3 +192,57 @@ top's placement stopped in scan stitching: ``9893 clk flops do not fit 23 chains
 back to six entries in c219689, so that mix stays a miss, and so do the drawn mixes at 16 bytes. The
 burst part of ``test=soak,burst`` reaches 22 cycles with the six-entry queue (19 to 20 with eight). The
 build of c219689 was not yet laid out when this record was written.
+
+Size history over gaps
+======================
+
+With the floor of c219689, records in fixed groups of one size per cycle, four cycles of 5-unit records
+and then four of 2-unit records (14 bytes), ran at 3.555 descriptors per cycle. A cycle in which the merge
+input register held no record shifted an empty entry into the floor's five-cycle history, which the
+minimum passes over, so after such a gap the history could hold 5-unit cycles only. The floor then
+counted the 2-unit records in flight at 5 units and closed the ports, and each hold made the next gap.
+
+In 0ecf0d9 a cycle without a data record leaves the history as it is. The same commit prepares the
+floor's minimum and product a cycle ahead, which leaves every figure of the bench unchanged (checked on
+a build with the old history rule: first_use, size_step, stall_return, size_mix and the 5/2 pattern
+gave the figures of c219689 exactly). The new bench test ``size_groups`` runs the 5/2 pattern:
+
+::
+
+   c219689  NOTE size_groups: ... 3.5547 descriptors per cycle over 3000 cycles, 334 cycles with a descriptor refused, worst latency 15
+   0ecf0d9  NOTE size_groups: ... 4.0000 descriptors per cycle over 3000 cycles, 0 cycles with a descriptor refused, worst latency 15
+
+first_use, size_step, stall_return and size_mix (seed 21) are unchanged, and so is the burst part of
+``test=soak,burst`` on seeds 3 and 11 (22 and 21 cycles).
+
+A copy of the bench with a test that repeats a given list of group sizes (not committed) ran 154 patterns
+of one larger size for one to six cycles followed by one smaller size for up to 12, at the reset value of
+``FLUSH_TIMEOUT``, 3,000 cycles each after 400 of the same traffic. Of the 140 patterns whose sizes
+average less than 16 bytes, 23 ran below 3.99 per cycle with c219689 and 20 with 0ecf0d9, and none of
+the 140 has a record over 16 cycles with 0ecf0d9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patterns
+     - c219689
+     - 0ecf0d9
+   * - four cycles of 5 units, then four of 2 units or five or six of 3 units
+     - 3.555 to 3.637
+     - 4.000
+   * - four cycles of 6 units, then five to eleven of 2 units (12.3 to 15.1 bytes)
+     - 3.600 to 3.976
+     - 3.909 to 3.976
+   * - five cycles of 6 units, then six to twelve of 2 units (12.7 to 15.3 bytes)
+     - 3.219 to 3.752
+     - 3.496 to 3.752
+   * - six cycles of 6 units, then seven to twelve of 2 units (13.3 to 15.4 bytes)
+     - 3.208 to 3.469
+     - 3.275 to 3.469
+
+The runs of four 6-unit cycles are held by the word reservation of
+``hcp_merge``, as drawn sizes are, and the runs of five or more by the floor, which counts the 2-unit
+records in flight at 6 units. At exactly 16 bytes, where the link headers already hold the rate below four,
+six cycles of 6 units and six of 2 units ran at 3.200 with 21 records over 16 cycles (worst 18) and now
+run at 3.063 with 508 (worst 18), since the floor is lower after the gaps. Four cycles of 6 units and
+four of 2 units went from 3.200 to 3.961.
