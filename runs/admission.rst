@@ -246,3 +246,52 @@ records in flight at 6 units. At exactly 16 bytes, where the link headers alread
 six cycles of 6 units and six of 2 units ran at 3.200 with 21 records over 16 cycles (worst 18) and now
 run at 3.063 with 508 (worst 18), since the floor is lower after the gaps. Four cycles of 6 units and
 four of 2 units went from 3.200 to 3.961.
+
+Joint word count in the reservation (tried, not taken)
+=======================================================
+
+The word reservation of ``hcp_merge`` counts each vector of 15 units or more as two words. While the tail
+holds units, the vector in the register completes a word with them and the frame has room for two more
+vectors, the tail and the next two vectors fill exactly ceil((tail + vector + input) / 16) words, since
+neither vector can then close a frame or follow a flush. A reservation that took the smaller of the two
+counts in that case (a trial on 0ecf0d9, not committed) gave, with seed 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - size_mix part
+     - 0ecf0d9
+     - joint count
+   * - 15 bytes, 2 and 6 units
+     - 3.944, worst 16
+     - 3.991, worst 15
+   * - 15 bytes, 2 to 6 units
+     - 3.990, worst 16
+     - 4.000, worst 15
+   * - 16 bytes, 2 and 6 units
+     - 3.799, worst 18
+     - 3.833, worst 22
+   * - 16 bytes, 3 and 5 units
+     - 3.893, worst 16
+     - 3.951, worst 15
+   * - 16 bytes, 2 to 6 units
+     - 3.868, worst 17
+     - 3.912, worst 17
+
+It met the 15-byte mixes, but over the whole size_mix test 532 records took more than 16 cycles (26 with
+0ecf0d9), up to 22 cycles at 16 bytes of 2 and 6 units. A trace of the worst records shows why: with the merge no longer paused, the word queue
+holds four or five words, so the age rule of the flush fires on the tail in the first cycle without a
+vector, the frame closes with a partly filled word, and the unused units and the next link header reach
+V and K only as the words leave. The ports are then held, the hold makes the next cycle without a
+vector, and so on:
+
+::
+
+   TRACE 23931 acc=1111 V=36 K=44 limit=1 vec=0/0 tail=6 flush=1 q=5
+   TRACE 23932 acc=0000 V=44 K=44 waste=10 vec=1/16 tail=0 q=5
+   TRACE 23934 acc=1111 V=32 K=40 vec=0/0 tail=2 flush=1 q=5
+   TRACE 23935 acc=0000 V=40 K=44 waste=14 vec=1/20 tail=0 q=5
+
+This is the mode of design review finding A2 reached from ordinary 16-byte traffic, so the joint count
+waits for a flush rule that does not close frames on a pause of one vector. The burst part of
+``test=soak,burst`` (seeds 3 and 11) was 21 and 21 cycles with the joint count, against 22 and 21.
