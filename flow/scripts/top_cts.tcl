@@ -57,4 +57,43 @@ estimate_parasitics -placement
 tee -file $reports/4_cts_skew.rpt {report_clock_skew -digits 1}
 report_tap "after legalization"
 
+# port ready registers
+# Each port's ready register closes the loop from the descriptor pins through the admission limit.
+# Its 400 ps input budget counts from the late arrival at a register near the tree's mean, while the
+# register captures on its own early arrival, so 5% OCV on about 440 ps of tree costs the loop 45 ps
+# (-101.9 ps at this stage in top-r9). Buffers on the four clock pins put them up to 45 ps after the
+# mean at SS and 40 ps at FF, inside the 50 ps that registers on port paths may stand from it. The
+# ready outputs have over 400 ps to spare.
+source [file join [file dirname [info script]] gate_skew.tcl]
+set mean_slow [mean_clock_arrival clk slow]
+set mean_fast [mean_clock_arrival clk fast]
+set ready_registers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_ingress*/ready_q*} [$inst getName]]} { lappend ready_registers $inst }
+}
+set ready_buffers 0
+foreach inst $ready_registers {
+  set late_slow [expr {[register_arrival $inst slow] - $mean_slow}]
+  set late_fast [expr {[register_arrival $inst fast] - $mean_fast}]
+  set count 0
+  while {$count < 4 && $late_slow + ($count + 1) * 20.0 < 45.0 && $late_fast + ($count + 1) * 15.0 < 40.0} {
+    incr count
+  }
+  for {set step 1} {$step <= $count} {incr step} {
+    set name ready_skew_[incr ready_buffers]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "ready skew: %s %.1f ps from the mean at SS, %.1f at FF, %d buffers" [$inst getName] \
+    $late_slow $late_fast $count]
+}
+detailed_placement
+estimate_parasitics -placement
+set mean_slow [mean_clock_arrival clk slow]
+set mean_fast [mean_clock_arrival clk fast]
+foreach inst $ready_registers {
+  puts [format "ready skew: %s now %.1f ps from the mean at SS, %.1f at FF" [$inst getName] \
+    [expr {[register_arrival $inst slow] - $mean_slow}] [expr {[register_arrival $inst fast] - $mean_fast}]]
+}
+
 source [file join [file dirname [info script]] cts_repair.tcl]
