@@ -1,0 +1,57 @@
+================================
+Admission timing at the top, r9
+================================
+
+In ``top-r8`` (c219689) the top missed setup by 66.5 ps at SS on the loop from the descriptor pins
+through the admission limit of ``hcp_steer`` to the ports' ready flops. A timing session on the routed
+database of ``top-r8`` split it by start point:
+
+::
+
+   from u_steer/size_history*   to u_ingress*/ready_q   slack  -22.3 ps
+   from u_steer/recent_count*   to u_ingress*/ready_q   slack  +46.9 ps
+   from u_steer/virtual_queue*  to u_ingress*/ready_q   slack +104.2 ps
+   from desc*_valid, desc*_data to u_ingress*/ready_q   slack  -66.5 ps
+
+So the floor's minimum over the size history and its product with the recent count stood in front of
+the ready flops, beside the late acceptances. In 0ecf0d9 the floor is prepared a cycle ahead
+(``floor_kept``, ``smallest_size``), with the bench figures unchanged.
+
+The loop from the pins stays long. Its input budget counts from the late arrival at the register
+nearest the tree's mean, and the ready flop captures on its own early arrival, so 5% OCV on about
+440 ps of tree costs it about 45 ps although the flop stands at the mean. At the tree stage of
+``top-r9`` the loop missed by 101.9 ps with the ready flops 0.7 to 4.1 ps after the mean. 9103b2f
+puts two BUFx4 on each ready flop's clock pin in the tree stage, up to the 50 ps that registers on port
+paths may stand from the mean. They moved the four flops 48 to 51 ps at SS and 30 ps at FF, and the
+loop's miss after the tree stage's repair fell to 55.8 ps:
+
+::
+
+   ready skew: u_ingress0/ready_q$_SDFF_PN0_ 0.7 ps from the mean at SS, 3.9 at FF, 2 buffers
+   ready skew: u_ingress0/ready_q$_SDFF_PN0_ now 52.1 ps from the mean at SS, 33.5 at FF
+   final |      23 |     834 |      101 |      0 |    74 |    +0.0% |  -55.816 | ... | u_ingress2/ready_q$_SDFF_PN0_/D
+
+A form of the limit that tests each set of acceptances against a prepared condition in one gate,
+in place of the thermometer codes, was synthesized (not committed) and timed without wires. It was
+slower: the pins reached the ready flop at 984.3 ps against 953.0 ps for 0ecf0d9, because the mapper
+rebuilt the sets into chains of AO and OR gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - worst path
+     - IR drop VSS
+   * - ``top-r8``
+     - -66.5 ps, 4 endpoints
+     - ``desc3_valid`` to ``u_ingress0/ready_q``
+     - 1.98%
+   * - ``top-r9``
+     - -45.5 ps, 12 endpoints
+     - ``u_merge/g_input[1].units`` to ``u_steer/floor_kept``; the ready loop -43.3 ps
+     - see below
+
+Prepared a cycle ahead, the floor's register now takes the whole of the known sizes' minimum, the
+history and the product in one cycle from the merge input register, about 25 gates, and it misses by
+45.5 ps. Taking the known sizes from a register of their own, one cycle later, is the next change.
