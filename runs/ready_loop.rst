@@ -19,8 +19,9 @@ the ready flops, beside the late acceptances. In 0ecf0d9 the floor is prepared a
 
 The loop from the pins stays long. Its input budget counts from the late arrival at the register
 nearest the tree's mean, and the ready flop captures on its own early arrival, so 5% OCV on about
-440 ps of tree costs it about 45 ps although the flop stands at the mean. At the tree stage of
-``top-r9`` the loop missed by 101.9 ps with the ready flops 0.7 to 4.1 ps after the mean. 9103b2f
+440 ps of tree costs it about 45 ps although the flop stands at the mean. At the tree stage of a
+first start of ``top-r9`` at 0ecf0d9 the loop missed by 101.9 ps with the ready flops 0.7 to 4.1 ps
+after the mean, and that start was stopped there. 9103b2f
 puts two BUFx4 on each ready flop's clock pin in the tree stage, up to the 50 ps that registers on port
 paths may stand from the mean. They moved the four flops 48 to 51 ps at SS and 30 ps at FF, and the
 loop's miss after the tree stage's repair fell to 55.8 ps:
@@ -50,8 +51,13 @@ rebuilt the sets into chains of AO and OR gates.
    * - ``top-r9``
      - -45.5 ps, 12 endpoints
      - ``u_merge/g_input[1].units`` to ``u_steer/floor_kept``; the ready loop -43.3 ps
-     - see below
+     - 1.50%
 
 Prepared a cycle ahead, the floor's register now takes the whole of the known sizes' minimum, the
 history and the product in one cycle from the merge input register, about 25 gates, and it misses by
 45.5 ps. Taking the known sizes from a register of their own, one cycle later, is the next change.
+
+The buffers also made the four ready flops the latest registers of both levels. The clock report reads
+101.1 ps of skew at SS against 100 ps (464.2 ps at the ready flops, 363.1 ps at the earliest register
+of lane 2; 443.5 ps was the latest in ``top-r8``), and 59.9 ps at FF. One buffer on each ready flop
+would stay within the limit and give back about half of the 45 ps. Neither change was built.

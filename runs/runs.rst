@@ -684,6 +684,15 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0 (global)
      - DRC, LVS and the routing check pass
      - 60,665 cells; SLVT 19.5%, hold cells 0.67%; drop 1.98% on VSS (fails); the ECO kept the wires of 1,196 clock nets; skew across both levels 78.9 ps at SS and 65.2 ps at FF, taps 7.9 and 6.8 ps, insertion 443.5 ps; flat setup -67.2 ps, hold +14.6 ps (SS) and +7.8 ps (FF); every lane budget holds at both corners
+   * - ``top-r9``
+     - 0ecf0d9 from synthesis to the tree stage (floor prepared a cycle ahead, SRAM grid halo), then 9103b2f from the tree stage (buffers on the ready flops' clock pins), on the views of ``lane-r8``, 12 threads
+     - GDS, full sign-off (runs/signoff_top_r9.txt), flat timing and clock report with ``lane-r8``: FAIL on a stale IR row only, OPEN on setup, the lane level and the bench rows; the clock report fails skew by 1.1 ps
+     - -101.9 ps after the tree stage without the buffers, -55.8 ps with them; -38.3 ps after the ECO (flow); -45.5 ps at sign-off (SS), 12 endpoints, ``u_merge/g_input[1].units`` to ``u_steer/floor_kept``, the ready loop at -43.3 ps
+     - -405.7 ps at sign-off
+     - -3.1 ps after the ECO (flow); +1.7 ps at sign-off (FF)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 61,501 cells; SLVT 19.1%, hold cells 0.66%; IR drop on VSS passes (1.98% in ``top-r8``); skew across both levels 101.1 ps at SS (fails) and 59.9 ps at FF, taps 7.6 and 6.7 ps, insertion 464.2 ps; flat setup -45.5 ps, hold +16.1 ps (SS) and +1.7 ps (FF); every lane budget holds at both corners
    * - ``top-p6``
      - 016ff8a (lane clock lead from the view before the tree, path delays to the lane scan input budget), the top from linking to global route on ``top-r5``'s netlist and lane views, 6 threads
      - global route and its repair (runs/top_lane_budget.rst)
@@ -758,6 +767,7 @@ Records of the runs that decided something:
   margin against the reroute (``top_eco_estimate.rst``, ``lane-r6m40``).
 - The ECO's setup margin on the lane's input paths (``lane_inputs_window.rst``, ``lane-r6h``).
 - The admission floor and the word queue's depth (``admission.rst``, ``top-r8``).
+- Admission timing at the top (``ready_loop.rst``, ``top-r9``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
@@ -765,5 +775,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` and ``top_routed.png`` from ``lane-r8`` and ``top-r8`` (drawn by
+``lane_routed.png`` from ``lane-r8`` and ``top_routed.png`` from ``top-r9`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).
