@@ -891,12 +891,19 @@ its clock pins, a copy of the buffer above the nearest leaf of its own clock tha
 drives registers and no buffer or clock gate. The flow stops if an SRAM's clock pins were on a gated net
 or on two clocks.
 
+The ready register of each descriptor port closes a loop from the port's pins through the admission
+limit, and its input budget counts from the late arrival at a register near the tree's mean while the
+register captures on its own early arrival. After the band's tree is built, buffers on the four ready
+registers' clock pins therefore put them up to 45 ps after the tree's mean at the slow corner and 40 ps
+at the fast one, inside the 50 ps that registers on port paths may stand from the mean.
+
 Power
 =====
 
 The top grid has M1/M2 rails in the band, M4/M5 straps and an M8/M9 mesh over the whole die, connected down
 to each lane's M5 straps, which are the lane's supply pins. Supply enters at bumps of 16 um on a 40 um
-pitch for each rail. Each SRAM counts 3 mW. The 2.5% static drop is shared as 1.75% for the top and 0.75%
+pitch for each rail. The frame-buffer SRAMs' grid stops one row inside their placement halo, so that the
+core straps reach the rails of the first rows above and below the SRAM row. Each SRAM counts 3 mW. The 2.5% static drop is shared as 1.75% for the top and 0.75%
 inside a lane, since the drops add.
 
 Scan
