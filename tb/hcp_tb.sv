@@ -4006,6 +4006,25 @@ module hcp_tb;
     finish_run();
   endtask
 
+  // 400 cycles of the running traffic, then the measured window, then the queued traffic drains
+  task automatic measure_window(input longint cycles, output longint window, output real rate);
+    longint start;
+
+    wait_cycles(400);
+    measured_accepts = 0;
+    measured_records = 0;
+    measured_units = 0;
+    refused_cycles = 0;
+    measure_on = 1;
+    start = cycle;
+    wait_cycles(cycles);
+    measure_on = 0;
+    window = cycle - start;
+    rate = real'(measured_accepts) / real'(window);
+    traffic_mode = TRAFFIC_QUEUED;
+    wait_drained();
+  endtask
+
   // Throughput of independently drawn record sizes, four lanes in every cycle, egress always ready. Below 16
   // bytes a mean must sustain four per cycle, which over 6,000 cycles after 400 of the same traffic is taken
   // as 3.99, a loss of 60 descriptors for the start-up excess and any hold. At 16 bytes the frames close on
@@ -4014,7 +4033,6 @@ module hcp_tb;
   // the floor for every mix of 16 bytes, and 3.93 leaves 45 descriptors for the window's edges.
   task automatic test_size_mix();
     int mixes [5][5] = '{'{9, 0, 0, 0, 7}, '{8, 0, 0, 0, 8}, '{0, 8, 0, 8, 0}, '{3, 3, 4, 3, 3}, '{4, 3, 4, 3, 2}};
-    longint start;
     longint window;
     real rate;
     real offered;
@@ -4031,19 +4049,7 @@ module hcp_tb;
       offered = weights_mean_bytes(mixes[m]);
       group_pattern = GROUPS_DRAWN;
       traffic_mode = TRAFFIC_GROUPS;
-      wait_cycles(400);
-      measured_accepts = 0;
-      measured_records = 0;
-      measured_units = 0;
-      refused_cycles = 0;
-      measure_on = 1;
-      start = cycle;
-      wait_cycles(6000);
-      measure_on = 0;
-      window = cycle - start;
-      rate = real'(measured_accepts) / real'(window);
-      traffic_mode = TRAFFIC_QUEUED;
-      wait_drained();
+      measure_window(6000, window, rate);
 
       bytes_mean = measured_records == 0 ? 0.0 : 4.0 * real'(measured_units) / real'(measured_records);
       threshold = offered < 16.0 ? 3.99 : 3.93;
@@ -4072,7 +4078,6 @@ module hcp_tb;
   // units, a mean of 14 bytes, four lanes in every cycle and egress always ready. The rate must be four per
   // cycle, taken as 3.99 over 3,000 cycles after 400 of the same traffic, a loss of 30 descriptors.
   task automatic test_size_groups();
-    longint start;
     longint window;
     longint violations_before;
     int over;
@@ -4087,19 +4092,7 @@ module hcp_tb;
     group_count = 0;
     group_pattern = GROUPS_ALTERNATING;
     traffic_mode = TRAFFIC_GROUPS;
-    wait_cycles(400);
-    measured_accepts = 0;
-    measured_records = 0;
-    measured_units = 0;
-    refused_cycles = 0;
-    measure_on = 1;
-    start = cycle;
-    wait_cycles(3000);
-    measure_on = 0;
-    window = cycle - start;
-    rate = real'(measured_accepts) / real'(window);
-    traffic_mode = TRAFFIC_QUEUED;
-    wait_drained();
+    measure_window(3000, window, rate);
     drawn_full_address = -1;
 
     bytes_mean = measured_records == 0 ? 0.0 : 4.0 * real'(measured_units) / real'(measured_records);
