@@ -334,13 +334,16 @@ cases). A cycle in which the merge input register holds no data record leaves th
 are, so that a gap in the traffic does not shorten the history to the larger records.
 
 While ``egr_tready`` was high in the previous cycle, every ``descN_ready`` is held low when V plus the
-wait charge exceeds the bound, and also while the wait age is two cycles or more. The wait age is the
+wait charge exceeds the bound, and also while the wait age is two cycles or more. In this comparison
+the descriptors of the cycle are counted at 6 units for every port whose ready is high, whether or not it
+accepts, so the comparison takes only registers and the descriptor pins reach the ready flops through
+the lane counts alone. The register V itself adds the descriptors actually accepted. The wait age is the
 number of cycles since the acceptance of the oldest descriptor in the ingress entries, taken from its
 own acceptance stamp, and the wait charge is 16 units for each of these cycles. A descriptor that is
 granted in the cycle still counts. Leaving it out would put the arbitration in front of the admission
 sum, a path of about 1.2 ns at the slow corner after placement, and counting it only holds the ports
 sooner, so every bound derived below still holds. The ports are also held when F plus the wait charge
-exceeds the floor's bound, with the descriptors accepted in the cycle counted at 6 units, as for V. The bound is ``ADMIT_LIMIT`` (56 units), and 24 units while the SRAM FIFO of
+exceeds the floor's bound, with the descriptors of the cycle counted at 6 units, as for V. The bound is ``ADMIT_LIMIT`` (56 units), and 24 units while the SRAM FIFO of
 the frame buffer holds a word. The floor's bound is the same, less 17 units while the frame being filled
 has fewer than 240 units of room (see Frame ends below). While egress is stalled the limit is off, so
 the buffers absorb the stall, and ingress then waits until V and F have drained to their bounds.

@@ -6,6 +6,7 @@ module hcp_steer #(
 
   output logic [4:0]        stamp,
 
+  input  logic [3:0]        port_open,
   input  logic [3:0]        accept,
   input  logic [3:0][1:0]   accept_lane,
   input  logic [7:0]        entry_valid,
@@ -83,9 +84,7 @@ module hcp_steer #(
   logic [QUEUE_WIDTH-1:0]           known_next;
   logic [4:0]                       count_kept;
   logic [2:0]                       drains_kept;
-  logic signed [QUEUE_WIDTH:0]      floor_kept_next;
-  logic signed [QUEUE_WIDTH:0]      floor_kept;
-  logic [2:0]                       last_accepted;
+  logic [7:0]                       floor_units;
   logic signed [QUEUE_WIDTH:0]      floor_base;
   logic [CORRECTION_WIDTH-1:0]      correction;
   logic [QUEUE_WIDTH:0]             correction_wide;
@@ -95,6 +94,7 @@ module hcp_steer #(
   logic [4:0][QUEUE_WIDTH-1:0]      queue_next;
   logic [4:0]                       queue_over;
   logic [3:0]                       accepted;
+  logic [3:0]                       opened;
   logic [4:0]                       accept_exact;
   logic [QUEUE_WIDTH-1:0]           queue_selected;
   logic                             limit;
@@ -384,6 +384,11 @@ module hcp_steer #(
     end
   end
 
+  // the counts of the last seven cycles, less the cycle that leaves the window
+  assign count_kept = recent_count - 5'(recent_accept[KNOWN_DELAY-1][0]) - 5'(recent_accept[KNOWN_DELAY-1][1])
+                    - 5'(recent_accept[KNOWN_DELAY-1][2]) - 5'(recent_accept[KNOWN_DELAY-1][3]);
+  assign drains_kept = recent_drains - 3'(recent_drain[KNOWN_DELAY-1]);
+
   // 2 units while no record is known since reset
   always_comb begin
     smallest_next = 3'd7;
@@ -397,29 +402,20 @@ module hcp_steer #(
     end
   end
 
-  // The floor is prepared a cycle ahead without the acceptances and the drain of this cycle, which
-  // arrive late and are added from their registers in the next. Taken whole, the minimum and the
-  // product set the slowest path into the ports' ready flops (-22 ps at the slow corner in top-r8).
-  assign count_kept = recent_count - 5'(recent_accept[KNOWN_DELAY-1][0]) - 5'(recent_accept[KNOWN_DELAY-1][1])
-                    - 5'(recent_accept[KNOWN_DELAY-1][2]) - 5'(recent_accept[KNOWN_DELAY-1][3]);
-  assign drains_kept = recent_drains - 3'(recent_drain[KNOWN_DELAY-1]);
-  assign floor_kept_next = (QUEUE_WIDTH + 1)'(known_next) + (QUEUE_WIDTH + 1)'(8'(smallest_next) * 8'(count_kept))
-                         - (QUEUE_WIDTH + 1)'({drains_kept, 4'b0});
-
+  // The floor is taken from registers alone: the known queue, the smallest size and the counts of the
+  // last seven cycles. Prepared a cycle ahead from the merge input register, the minimum and the
+  // product set the slowest path into the steer (-45.5 ps at the slow corner in top-r9).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smallest_size <= 3'd2;
-      floor_kept <= '0;
     end else begin
       smallest_size <= smallest_next;
-      floor_kept <= floor_kept_next;
     end
   end
 
-  assign last_accepted = 3'(recent_accept[0][0]) + 3'(recent_accept[0][1]) + 3'(recent_accept[0][2])
-                       + 3'(recent_accept[0][3]);
-  assign floor_base = floor_kept + (QUEUE_WIDTH + 1)'(5'(smallest_size) * 5'(last_accepted))
-                    - (recent_drain[0] ? (QUEUE_WIDTH + 1)'(WORD_UNITS) : '0);
+  assign floor_units = 8'(smallest_size) * 8'(recent_count);
+  assign floor_base = (QUEUE_WIDTH + 1)'(known_queue) + (QUEUE_WIDTH + 1)'(floor_units)
+                    - (QUEUE_WIDTH + 1)'({recent_drains, 4'b0});
 
   // The acceptances arrive late in the cycle, so they select one of five prepared sums. While the SRAM
   // FIFO holds words, each word passes its write and read, so the bound is two words lower. While the
@@ -451,6 +447,14 @@ module hcp_steer #(
 
   assign accept_exact = {accepted, 1'b1} & ~{1'b0, accepted};
 
+  // open ports as a thermometer code, from the ready flops
+  assign opened[0] = |port_open;
+  assign opened[1] = (port_open[0] & port_open[1]) | (port_open[0] & port_open[2]) | (port_open[0] & port_open[3])
+                   | (port_open[1] & port_open[2]) | (port_open[1] & port_open[3]) | (port_open[2] & port_open[3]);
+  assign opened[2] = (port_open[0] & port_open[1] & port_open[2]) | (port_open[0] & port_open[1] & port_open[3])
+                   | (port_open[0] & port_open[2] & port_open[3]) | (port_open[1] & port_open[2] & port_open[3]);
+  assign opened[3] = &port_open;
+
   always_comb begin
     queue_selected = '0;
     for (int k = 0; k < 5; k++) begin
@@ -477,17 +481,19 @@ module hcp_steer #(
   end
 
   // admission limit
-  // The bound falls as more descriptors are accepted, so each comparison needs only its own
-  // thermometer bit and not the exact count. The ports also close once the oldest waiting descriptor
-  // is two cycles old, so that only the acceptances of the two cycles after its own can pass it.
-  // A descriptor that waits four grants then shares its vector with none of them.
+  // Every open port is counted as accepting, so the limit comes from registers alone and the
+  // descriptor pins do not pass through it to the ready flops (-43.3 ps at the slow corner in top-r9).
+  // The bound falls as more descriptors are counted, so each comparison needs only its own
+  // thermometer bit. The ports also close once the oldest waiting descriptor is two cycles old, so
+  // that only the acceptances of the two cycles after its own can pass it. A descriptor that waits
+  // four grants then shares its vector with none of them.
   assign limit = egr_tready
                & (wait_age >= 5'(WAIT_HOLD)
                   | queue_over[0]
-                  | (accepted[0] & queue_over[1])
-                  | (accepted[1] & queue_over[2])
-                  | (accepted[2] & queue_over[3])
-                  | (accepted[3] & queue_over[4]));
+                  | (opened[0] & queue_over[1])
+                  | (opened[1] & queue_over[2])
+                  | (opened[2] & queue_over[3])
+                  | (opened[3] & queue_over[4]));
   assign admit = &lane_open & !limit & lanes_started;
 
   // the buffers bound the queue well below 3,072 units, so the sums never wrap

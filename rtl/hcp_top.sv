@@ -219,6 +219,7 @@ module hcp_top (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .stamp          (stamp),
+    .port_open      (port_ready),
     .accept         (accept),
     .accept_lane    (accept_lane),
     .entry_valid    (entry_valid),
