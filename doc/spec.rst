@@ -894,11 +894,12 @@ its clock pins, a copy of the buffer above the nearest leaf of its own clock tha
 drives registers and no buffer or clock gate. The flow stops if an SRAM's clock pins were on a gated net
 or on two clocks.
 
-The ready register of each descriptor port closes a loop from the port's pins through the admission
-limit, and its input budget counts from the late arrival at a register near the tree's mean while the
-register captures on its own early arrival. After the band's tree is built, buffers on the four ready
-registers' clock pins therefore put them up to 45 ps after the tree's mean at the slow corner and 40 ps
-at the fast one, inside the 50 ps that registers on port paths may stand from the mean.
+The ready register of each descriptor port closes a loop from the port's pins through the lane counts
+of the steer, and its input budget counts from the late arrival at a register near the tree's mean
+while the register captures on its own early arrival. After the band's tree is built, one buffer on each
+ready register's clock pin therefore puts it about 25 ps after the tree's mean at the slow corner. A
+register that would then stand more than 30 ps after the mean at the slow corner, or 25 ps at the fast
+one, gets none, so that the ready registers stay inside the clock skew of both levels.
 
 Power
 =====

@@ -58,12 +58,12 @@ tee -file $reports/4_cts_skew.rpt {report_clock_skew -digits 1}
 report_tap "after legalization"
 
 # port ready registers
-# Each port's ready register closes the loop from the descriptor pins through the admission limit.
-# Its 400 ps input budget counts from the late arrival at a register near the tree's mean, while the
-# register captures on its own early arrival, so 5% OCV on about 440 ps of tree costs the loop 45 ps
-# (-101.9 ps at this stage in top-r9). Buffers on the four clock pins put them up to 45 ps after the
-# mean at SS and 40 ps at FF, inside the 50 ps that registers on port paths may stand from it. The
-# ready outputs have over 400 ps to spare.
+# Each port's ready register closes the loop from the descriptor pins through the lane counts of
+# hcp_steer. Its 400 ps input budget counts from the late arrival at a register near the tree's mean,
+# while the register captures on its own early arrival, so 5% OCV on about 440 ps of tree costs the
+# loop about 45 ps. One buffer on each of the four clock pins puts them about 25 ps after the mean.
+# Two buffers (top-r9) made them the latest registers of both levels and took the clock skew to
+# 101.1 ps at SS, so a flop that would pass 30 ps after the mean at SS or 25 ps at FF gets none.
 source [file join [file dirname [info script]] gate_skew.tcl]
 set mean_slow [mean_clock_arrival clk slow]
 set mean_fast [mean_clock_arrival clk fast]
@@ -76,8 +76,8 @@ foreach inst $ready_registers {
   set late_slow [expr {[register_arrival $inst slow] - $mean_slow}]
   set late_fast [expr {[register_arrival $inst fast] - $mean_fast}]
   set count 0
-  while {$count < 4 && $late_slow + ($count + 1) * 20.0 < 45.0 && $late_fast + ($count + 1) * 15.0 < 40.0} {
-    incr count
+  if {$late_slow + 25.0 < 30.0 && $late_fast + 15.0 < 25.0} {
+    set count 1
   }
   for {set step 1} {$step <= $count} {incr step} {
     set name ready_skew_[incr ready_buffers]
