@@ -46,10 +46,10 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload,compress,latency,order,merge,stall,clear",
-      "+test=config,random +seed=7",
-      "+test=soak,burst +seeds=3,11,19,27,35,43,51,59",
-      "+test=first_use,size_step,stall_return,size_mix,size_groups +seed=21",
+      "+test=workload,compress,latency,order,merge,stall,clear,config,random",
+      "+test=soak,first_use,size_step,stall_return,size_groups +seeds=3,11,19,27,35,43,51,59",
+      "+test=burst +seeds=3,11,19,27,35,43,51,59",
+      "+test=size_mix +seed=21",
       "+test=reset_core +seeds=1,2 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_cfg +cfg_phase_ns=0.81 +seeds=3,4 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +cfg_phase_ns=0.13 +seeds=5,6 +verilator+rand+reset+2 +verilator+seed+13",
