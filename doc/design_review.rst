@@ -170,7 +170,7 @@ model of the ingress and arbitration rules.
        first-use descriptors at acceptance, reached 20 and 25 cycles and lost throughput in the merge
        runs, and were not kept. The flush's age rule then closes a frame for each group of four full
        headers, which keeps the backlog up.
-     - Bench run ``test=soak,burst`` fails on it and stays in as a listed miss.
+     - Bench run ``test=burst`` fails on it and stays in as a listed miss.
    * - B3
      - minor
      - The proof that no descriptor waits more than four cycles assumes that every cycle with the lane's

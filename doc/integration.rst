@@ -266,16 +266,17 @@ such a partial frame, for example by sharing the block's core reset.
 Open items
 ==========
 
-The block is not signed off. The items below stand in signoff/pending with their figures, and the
-README gives the runs they come from.
+The block is not signed off. Each miss stands in signoff/pending with its figure, and the README's
+status gives the build that its timing and layout figures come from. The specification lists under
+Open cases, in its section Admission limit, the legal traffic in which records take more than 16 cycles
+or the block accepts fewer than four descriptors per cycle, with the figures of the bench.
 
 - After ordinary traffic, a sudden run of full headers (first use of destinations, or a clear of all
-  contexts) takes 20 to 25 cycles instead of 16, and the block then accepts 2.0 descriptors per cycle.
-  A chip that issues ``CONTEXT_CLEAR`` of all destinations under full load should expect this.
-- At exactly 16-byte records the block sustains 3.938 descriptors per cycle, not 4.
-- In the ``make signoff`` build of 016ff8a the lane misses setup at SS by 3.9 ps inside the lane and
-  hold at FF by 3.2 ps on one descriptor input. The top meets setup and hold, and its clock slew
-  reaches 62.3 ps at TT on two registers of one frame-buffer leaf.
-- Flat timing across both levels misses setup by 3.9 ps at SS on the lane's path above, in all four
-  copies, and meets hold. Every lane budget holds. The skew across both levels (87.7 ps at SS,
-  61.1 ps at FF), the tap spread, the insertion delay and cross-boundary hold pass.
+  contexts) takes more than 16 cycles, and the block then accepts fewer descriptors per cycle than
+  6-unit records allow. A chip that issues ``CONTEXT_CLEAR`` of all destinations under full load should
+  expect this.
+- Record sizes drawn at random, some fixed groups of sizes, and ``FLUSH_TIMEOUT`` at 1 or 2 are further
+  open cases there.
+- At exactly 16-byte records the block does not sustain four descriptors per cycle (specification,
+  Throughput).
+- Setup, hold and clock skew of the latest build are in the README's status.

@@ -408,8 +408,9 @@ each cycle of unknown sizes, 56 units for the seven cycles until a size is known
 bound and would hold the throughput workload below four per cycle. The size is known at the end of lane
 stage 5 and can reach a band register no earlier than cycle 7. Closing the case therefore needs either
 a lower admission rate or a latency budget for it, and it is left open. The bench runs this sequence
-(``test=burst``, in the run ``test=soak,burst``) and fails on it: records take up to 22 cycles after a
-switch to first use and up to 19 after a clear of all. Each group of four full headers then tends to
+(``test=burst``, in a run of its own) and fails on it. Records take up to 23 cycles after a switch to
+first use and up to 21 after a clear of all, and the bench's own sequence reaches 22 and 19 cycles on
+its eight seeds. Each group of four full headers then tends to
 leave as a frame of its own, closed by the age rule of the flush, and acceptance settles near 2.1
 descriptors per cycle instead of the 2.67 that 6-unit records allow.
 
