@@ -295,3 +295,53 @@ vector, and so on:
 This is the mode of design review finding A2 reached from ordinary 16-byte traffic, so the joint count
 waits for a flush rule that does not close frames on a pause of one vector. The burst part of
 ``test=soak,burst`` (seeds 3 and 11) was 21 and 21 cycles with the joint count, against 22 and 21.
+
+Admission on an exact count (tried, not taken)
+----------------------------------------------
+
+The floor F undercounts the backlog whenever the records in flight are larger than the smallest size
+of the history, and V loses refunds at its floor. A count that never undercounts keeps every descriptor
+of unknown size at 6 units: the known queue K plus, for each of the last seven cycles, 6 units for each
+descriptor accepted less 16 for the drain, taken as the largest partial sum so that the drain never
+passes an empty queue. This exact count replaced both V and F in a copy of 53b1aba (not committed), with
+the same bound and wait charge, in two builds of the bench: the bound as it is (56 units), and the bound
+raised by two words (88 units).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench part
+     - 53b1aba
+     - exact count, bound 56
+     - exact count, bound 88
+   * - workload, descriptors per cycle
+     - 4.000
+     - 2.893
+     - 3.432
+   * - size_mix, 2 and 6 units at 15 bytes
+     - 3.943
+     - 2.898
+     - 3.427
+   * - size_groups
+     - 4.000
+     - 2.893
+     - 3.428
+   * - burst, worst latency (seeds 3 and 11)
+     - 22 and 21
+     - 15 and 15
+     - 25 and 25
+   * - first_use, worst latency
+     - 15
+     - 15
+     - 23
+
+With the bound as it is, no record of any part took more than 15 cycles, the burst after ordinary traffic
+included, but ordinary traffic ran at 2.9 descriptors per cycle. At four per cycle the seven cycles of
+unknown sizes alone add 7 x (24 - 16) = 56 units, the whole bound, so any record backlog holds the ports.
+The latency of 15 shows about one word of slack in the bound, which would not bring the rate near four.
+Raised by two words, the count let full headers through faster than the egress could close their frames,
+and the age rule's flushes added unused units and link headers that the count does not hold ahead of
+time (design review A2), so first use reached 23 cycles. Both parts of requirement 1 and requirement 4
+therefore cannot be met by the admission alone while record sizes stay unknown for seven cycles: a count
+that keeps every record within 16 cycles in all legal traffic holds ordinary traffic to about 2.9 per
+cycle, and one that lets ordinary traffic through at four per cycle must estimate the sizes in flight.
