@@ -405,7 +405,9 @@ the full headers once they have filled the merge input register for five cycles,
 the switch, when the backlog has already grown by about 96 units. A V or F that never understates the
 backlog must count every descriptor of unknown size at 6 units. At four per cycle that adds 8 units for
 each cycle of unknown sizes, 56 units for the seven cycles until a size is known, which alone fills the
-bound and would hold the throughput workload below four per cycle. The size is known at the end of lane
+bound and would hold the throughput workload below four per cycle. In the bench such a count kept
+every record within 15 cycles and held the throughput workload to 2.9 per cycle (run record Admission
+limit and latency in the bench, section Admission on an exact count). The size is known at the end of lane
 stage 5 and can reach a band register no earlier than cycle 7. Closing the case therefore needs either
 a lower admission rate or a latency budget for it, and it is left open. The bench runs this sequence
 (``test=burst``, in a run of its own) and fails on it. Records take up to 23 cycles after a switch to
