@@ -61,3 +61,45 @@ The buffers also made the four ready flops the latest registers of both levels. 
 101.1 ps of skew at SS against 100 ps (464.2 ps at the ready flops, 363.1 ps at the earliest register
 of lane 2; 443.5 ps was the latest in ``top-r8``), and 59.9 ps at FF. One buffer on each ready flop
 would stay within the limit and give back about half of the 45 ps. Neither change was built.
+
+Admission timing at the top, r10
+================================
+
+Two changes went into ``top-r10``. In 53b1aba the admission comparison counts every port whose ready is
+high instead of the descriptors accepted, so its thermometer code comes from the ready flops and the
+descriptor pins reach the ready flops only through the lane counts; and the floor is read from
+registers as ``known_queue + smallest_size x recent_count - 16 x recent_drains``, which equals the form
+prepared a cycle ahead, so ``floor_kept`` is gone. The bench figures at seed 21 and on the burst seeds
+equal those of 409902e. In 7d04835 each ready flop gets one clock buffer instead of two:
+
+::
+
+   ready skew: u_ingress0/ready_q$_SDFF_PN0_ 0.4 ps from the mean at SS, 3.6 at FF, 1 buffers
+   ready skew: u_ingress0/ready_q$_SDFF_PN0_ now 27.0 ps from the mean at SS, 18.9 at FF
+   final |  20 |  330 |  28 |  0 |  15 |  +0.0% |  -4.827 | ... | u_ingress1/ready_q$_SDFF_PN0_/D
+
+The ready loop was the worst path after global route at -4.8 ps and was met after the ECO. The routed top
+misses setup at sign-off by 16.9 ps on one endpoint, ``u_lane1/desc_data[113]``: an ingress entry's lane
+bit (``data[101]``) drives the crossbar select of all 128 bits, and the path ends at the lane view's
+750 ps input budget. Flat timing meets setup on the same layouts (+5.9 ps) and reads that budget at
+-3.5 ps. Hold misses at FF by 0.3 ps on one frame-buffer SRAM data input. The ready flops are no longer
+the latest registers, and the clock report passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - hold at FF
+     - skew across both levels at SS
+   * - ``top-r9``
+     - -45.5 ps, 12 endpoints (``u_steer/floor_kept``; ready loop -43.3 ps)
+     - +1.7 ps
+     - 101.1 ps
+   * - ``top-r10``
+     - -16.9 ps, 1 endpoint (``u_lane1/desc_data[113]``)
+     - -0.3 ps, 1 endpoint
+     - 82.7 ps
+
+The two remaining misses were not repaired: the ECO's one round estimated them at -6.3 and -3.3 ps after
+the reroute, and a second round on the routed database was not run.

@@ -693,6 +693,24 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0 (global)
      - DRC, LVS and the routing check pass
      - 61,501 cells; SLVT 19.1%, hold cells 0.66%; IR drop on VSS passes (1.98% in ``top-r8``); skew across both levels 101.1 ps at SS (fails) and 59.9 ps at FF, taps 7.6 and 6.7 ps, insertion 464.2 ps; flat setup -45.5 ps, hold +16.1 ps (SS) and +1.7 ps (FF); every lane budget holds at both corners
+   * - ``lane-r9``
+     - 53b1aba from a clean build folder, lane sources those of c219689; 8 threads
+     - GDS, full sign-off (runs/signoff_lane_r9.txt): OPEN on the bench rows alone
+     - +8.3 ps at sign-off (SS), as ``lane-r8``
+     - 0 ps at sign-off
+     - +0.4 ps at sign-off (FF)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 12,866 cells, SLVT 22.1%, hold cells 0.88%, as ``lane-r8``; drop passes
+   * - ``top-r10``
+     - 53b1aba from synthesis (admission comparison on the open ports, floor from registers) with the tree stage of 7d04835 (one buffer on each ready flop's clock pin), on the views of ``lane-r9``, 12 threads
+     - GDS, full sign-off (runs/signoff_top_r10.txt), flat timing and clock report with ``lane-r9``: FAIL on hold at FF (-0.3 ps, one SRAM input), OPEN on setup, the lane level and the bench rows
+     - -41.6 ps after the tree stage (flow, ``scan_en`` to a clock gate's test enable, which sign-off does not time); -4.8 ps after global route repair (``u_ingress1/ready_q``); -41.4 ps routed before the ECO; -6.3 ps after it (flow); -16.9 ps at sign-off (SS), 1 endpoint, ``u_lane1/desc_data[113]``
+     - -16.9 ps at sign-off
+     - +3.6 ps routed before the ECO; -3.3 ps after it (flow); -0.3 ps at sign-off (FF), 1 endpoint, ``u_framebuf/u_slice3/u_macro/wdata_in[44]``
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 60,462 cells; SLVT 18.8%, hold cells 0.67%; skew across both levels 82.7 ps at SS and 62.5 ps at FF, taps 6.6 and 6.6 ps, insertion 446.1 ps; flat setup +5.9 ps, hold +15.2 ps (SS) and -0.3 ps (FF); the lane 1 input budget misses by 3.5 ps
    * - ``top-p6``
      - 016ff8a (lane clock lead from the view before the tree, path delays to the lane scan input budget), the top from linking to global route on ``top-r5``'s netlist and lane views, 6 threads
      - global route and its repair (runs/top_lane_budget.rst)
@@ -767,7 +785,8 @@ Records of the runs that decided something:
   margin against the reroute (``top_eco_estimate.rst``, ``lane-r6m40``).
 - The ECO's setup margin on the lane's input paths (``lane_inputs_window.rst``, ``lane-r6h``).
 - The admission floor and the word queue's depth (``admission.rst``, ``top-r8``).
-- Admission timing at the top (``ready_loop.rst``, ``top-r9``).
+- Admission timing at the top (``ready_loop.rst``, ``top-r9``, ``top-r10``).
+- Admission on an exact count of the records in flight (``admission.rst``, bench only).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
@@ -775,5 +794,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` from ``lane-r8`` and ``top_routed.png`` from ``top-r9`` (drawn by
+``lane_routed.png`` from ``lane-r8`` and ``top_routed.png`` from ``top-r10`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).

@@ -9,7 +9,7 @@ hcp_lane,excepted_endpoints,0
 hcp_lane,exceptions,2
 hcp_lane,hold_slack_ns,0.000372
 hcp_lane,period_ns,1
-hcp_lane,power_mw,28.4413
+hcp_lane,power_mw,28.4986
 hcp_lane,setup_slack_ns,0.008254
 hcp_lane,synth_cells,11492
 hcp_lane,timed_endpoints,11544
@@ -17,16 +17,16 @@ hcp_lane,wire_length_um,102530
 hcp_top,bench_descriptors_per_cycle,4
 hcp_top,bench_record_bytes_mean,15.259
 hcp_top,bench_record_latency_cycles,16
-hcp_top,cell_area_um2,8464.58
+hcp_top,cell_area_um2,8354.97
 hcp_top,core_area_um2,45668.9
 hcp_top,die_area_um2,47534
 hcp_top,excepted_endpoints,192
 hcp_top,exceptions,7
-hcp_top,hold_slack_ns,0.001725
+hcp_top,hold_slack_ns,-0.00028
 hcp_top,max_delays_ns,1
 hcp_top,period_ns,1
-hcp_top,power_mw,195.904
-hcp_top,setup_slack_ns,-0.04554
-hcp_top,synth_cells,52836
-hcp_top,timed_endpoints,39678
-hcp_top,wire_length_um,756604
+hcp_top,power_mw,197.157
+hcp_top,setup_slack_ns,-0.016891
+hcp_top,synth_cells,52601
+hcp_top,timed_endpoints,39626
+hcp_top,wire_length_um,749808
