@@ -86,9 +86,19 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
 # the ECO's detailed route stops at the flow's default pass count
 TOP_ROUTE_ITERATIONS = 64
 $(eval $(call content_stamp,top-eco,$(TOP_SCRIPTS)/route_eco.tcl $(TOP_SCRIPTS)/htree_balance.tcl $(TOP_SCRIPTS)/gate_skew.tcl $(TOP_SCRIPTS)/hold_retune.tcl))
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_route.odb $(TOP_LANE_GDS) $(STAMPS)/top-eco.sha
+$(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_LANE_GDS) $(STAMPS)/top-eco.sha
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_FLOW) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) RUN_SCRIPT=$(TOP_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp $(TOP_BUILD)/6_1_fill.odb $@
+
+# threshold swaps on the last misses, which keep every wire; margins over the slack of a fresh
+# session on the extracted wires, which equalled sign-off's in top-r10, and the SLVT share that the
+# swaps may not pass
+TOP_VT_SETTINGS = VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 VT_SLVT_SHARE=0.30
+$(eval $(call content_stamp,top-vt,$(TOP_SCRIPTS)/vt_eco.tcl $(TOP_ROOT)/flow/top.mk))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_1_eco.odb $(STAMPS)/top-vt.sha
+	cp $(TOP_BUILD)/6_1_eco.odb $(TOP_BUILD)/6_1_fill.odb
+	$(TOP_FLOW) $(TOP_VT_SETTINGS) RUN_SCRIPT=$(TOP_SCRIPTS)/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt run
 	$(TOP_FLOW) do-6_final.sdc do-6_report
 	$(TOP_FLOW) do-gds
 
