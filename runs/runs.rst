@@ -711,6 +711,15 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0 (global)
      - DRC, LVS and the routing check pass
      - 60,462 cells; SLVT 18.8%, hold cells 0.67%; skew across both levels 82.7 ps at SS and 62.5 ps at FF, taps 6.6 and 6.6 ps, insertion 446.1 ps; flat setup +5.9 ps, hold +15.2 ps (SS) and -0.3 ps (FF); the lane 1 input budget misses by 3.5 ps
+   * - ``top-r11``
+     - fc2d7e1 (threshold-swap stage after the route ECO), on ``top-r10``'s route ECO database; the stage and the steps after it only, 12 threads
+     - GDS, full sign-off (runs/signoff_top_r11.txt), flat timing and clock report with ``lane-r9``: FAIL on the ``rtl`` check (passes alone, runs/top_vt_eco.rst), OPEN on the lane level and the bench rows
+     - -16.9 ps before the stage, +5.9 ps after it (flow); +5.9 ps at sign-off (SS)
+     - 0 ps at sign-off
+     - -0.3 ps before the stage, +3.0 ps after it (flow); +3.0 ps at sign-off (FF)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - four cells swapped to another threshold flavour, no wire changed; skew across both levels 82.7 ps at SS and 62.5 ps at FF; flat setup +5.9 ps, hold +15.2 ps (SS) and +3.0 ps (FF); every lane budget holds in all four copies at both corners
    * - ``top-p6``
      - 016ff8a (lane clock lead from the view before the tree, path delays to the lane scan input budget), the top from linking to global route on ``top-r5``'s netlist and lane views, 6 threads
      - global route and its repair (runs/top_lane_budget.rst)
@@ -787,6 +796,7 @@ Records of the runs that decided something:
 - The admission floor and the word queue's depth (``admission.rst``, ``top-r8``).
 - Admission timing at the top (``ready_loop.rst``, ``top-r9``, ``top-r10``).
 - Admission on an exact count of the records in flight (``admission.rst``, bench only).
+- Threshold swaps after the top's route ECO (``top_vt_eco.rst``, ``top-r11``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
@@ -794,5 +804,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` from ``lane-r8`` and ``top_routed.png`` from ``top-r10`` (drawn by
+``lane_routed.png`` from ``lane-r8`` and ``top_routed.png`` from ``top-r11`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).

@@ -22,11 +22,11 @@ hcp_top,core_area_um2,45668.9
 hcp_top,die_area_um2,47534
 hcp_top,excepted_endpoints,192
 hcp_top,exceptions,7
-hcp_top,hold_slack_ns,-0.00028
+hcp_top,hold_slack_ns,0.003038
 hcp_top,max_delays_ns,1
 hcp_top,period_ns,1
 hcp_top,power_mw,197.157
-hcp_top,setup_slack_ns,-0.016891
+hcp_top,setup_slack_ns,0.005866
 hcp_top,synth_cells,52601
 hcp_top,timed_endpoints,39626
 hcp_top,wire_length_um,749808
