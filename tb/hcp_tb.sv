@@ -39,6 +39,7 @@ module hcp_tb;
   localparam int GROUPS_DRAWN = 4;
   localparam int GROUPS_FIRST_USE = 5;
   localparam int GROUPS_ALTERNATING = 6;
+  localparam int GROUPS_RUNS = 7;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -303,6 +304,9 @@ module hcp_tb;
   record_note_t record_log [$];
   int           frame_log [$];
   int           size_weights [5];
+  int           size_weight_total;
+  int           run_groups [2];
+  int           run_units [2];
   int           drawn_full_address;
 
   // parts, each one test on one seed
@@ -1101,10 +1105,10 @@ module hcp_tb;
     end while (sizes[3] < 2 || sizes[3] > 6);
   endfunction
 
-  // record sizes drawn independently, in sixteenths for 2 to 6 units
+  // record sizes drawn independently, weighted for 2 to 6 units
   function automatic int drawn_size();
     int pick;
-    pick = random_below(16);
+    pick = random_below(size_weight_total);
     for (int s = 0; s < 5; s++) begin
       if (pick < size_weights[s]) begin
         return s + 2;
@@ -1153,6 +1157,10 @@ module hcp_tb;
       for (int p = 0; p < 4; p++) begin
         sizes[p] = (group_count % 8) < 4 ? 5 : 2;
       end
+    end else if (group_pattern == GROUPS_RUNS) begin
+      for (int p = 0; p < 4; p++) begin
+        sizes[p] = (group_count % (run_groups[0] + run_groups[1])) < run_groups[0] ? run_units[0] : run_units[1];
+      end
     end else begin
       group_sizes(chance(25) ? 16 : 15, sizes);
     end
@@ -1164,7 +1172,8 @@ module hcp_tb;
         next_data[p] = switch_descriptor(lanes[p], sizes[p], presented_expect[p]);
         continue;
       end
-      if (group_pattern == GROUPS_FIRST_USE || group_pattern == GROUPS_DRAWN || group_pattern == GROUPS_ALTERNATING) begin
+      if (group_pattern == GROUPS_FIRST_USE || group_pattern == GROUPS_DRAWN || group_pattern == GROUPS_ALTERNATING
+          || group_pattern == GROUPS_RUNS) begin
         presented_expect[p] = sizes[p];
       end
       if (group_pattern == GROUPS_FIRST_USE) begin
@@ -1172,7 +1181,7 @@ module hcp_tb;
                                        16'(random64()), 12'(random64()), 19'(random64()));
         continue;
       end
-      if (group_pattern == GROUPS_DRAWN || group_pattern == GROUPS_ALTERNATING) begin
+      if (group_pattern == GROUPS_DRAWN || group_pattern == GROUPS_ALTERNATING || group_pattern == GROUPS_RUNS) begin
         next_data[p] = shaped_descriptor(port_destination(p, lanes[p]), sizes[p], drawn_full_address);
         continue;
       end
@@ -3698,30 +3707,37 @@ module hcp_tb;
     foreach (weights[s]) begin
       total += weights[s];
     end
-    if (total != 16) begin
-      fatal($sformatf("bench: size weights add up to %0d sixteenths", total));
+    if (total <= 0) begin
+      fatal($sformatf("bench: size weights add up to %0d", total));
     end
     size_weights = weights;
+    size_weight_total = total;
   endfunction
 
   function automatic real weights_mean_bytes(int weights [5]);
     int units;
+    int total;
     units = 0;
+    total = 0;
     foreach (weights[s]) begin
       units += (s + 2) * weights[s];
+      total += weights[s];
     end
-    return 4.0 * real'(units) / 16.0;
+    return 4.0 * real'(units) / real'(total);
   endfunction
 
   function automatic string weights_text(int weights [5]);
     string text;
+    int total;
     text = "";
+    total = 0;
     foreach (weights[s]) begin
       if (weights[s] != 0) begin
         text = {text, text == "" ? "" : ", ", $sformatf("%0d of %0d units", weights[s], s + 2)};
       end
+      total += weights[s];
     end
-    return {text, " in 16"};
+    return {text, $sformatf(" in %0d", total)};
   endfunction
 
   // Records accepted in [from, to) with units units (0 for any). With after_return a record counts when
@@ -4006,11 +4022,11 @@ module hcp_tb;
     finish_run();
   endtask
 
-  // 400 cycles of the running traffic, then the measured window, then the queued traffic drains
-  task automatic measure_window(input longint cycles, output longint window, output real rate);
+  // lead cycles of the running traffic, then the measured window, then the queued traffic drains
+  task automatic measure_window(input longint cycles, output longint window, output real rate, input longint lead = 400);
     longint start;
 
-    wait_cycles(400);
+    wait_cycles(lead);
     measured_accepts = 0;
     measured_records = 0;
     measured_units = 0;
@@ -4114,6 +4130,260 @@ module hcp_tb;
     finish_run();
   endtask
 
+  // fixed groups of one size per cycle
+  function automatic string runs_text();
+    return $sformatf("%0d groups of %0d units, then %0d of %0d units", run_groups[0], run_units[0], run_groups[1], run_units[1]);
+  endfunction
+
+  function automatic real runs_mean_bytes();
+    return 4.0 * real'(run_groups[0] * run_units[0] + run_groups[1] * run_units[1]) / real'(run_groups[0] + run_groups[1]);
+  endfunction
+
+  // One phase of the group traffic already set up, measured as measure_window does. Every record of the
+  // phase is judged for latency, also those of the lead cycles.
+  task automatic measured_phase(input string part, input string traffic, input real offered, input longint lead,
+                                input longint cycles, output real rate, output longint records, output longint over);
+    longint window;
+    longint violations_before;
+    longint eligible_before;
+    real bytes_mean;
+
+    start_phase();
+    violations_before = latency_violations;
+    eligible_before = eligible_records;
+    traffic_mode = TRAFFIC_GROUPS;
+    measure_window(cycles, window, rate, lead);
+    records = eligible_records - eligible_before;
+    over = latency_violations - violations_before;
+
+    bytes_mean = measured_records == 0 ? 0.0 : 4.0 * real'(measured_units) / real'(measured_records);
+    $display("NOTE %s: %s, mean %0.2f bytes (%0.3f measured): %0.4f descriptors per cycle over %0d cycles, %0d cycles with a descriptor refused, worst latency %0d, %0d of %0d records over %0d cycles",
+             part, traffic, offered, bytes_mean, rate, window, refused_cycles, phase_worst_latency, over, records, LATENCY_TARGET);
+    if (measured_records != measured_accepts || bytes_mean < offered - 0.25 || bytes_mean > offered + 0.25) begin
+      fail($sformatf("%s: %s: %0d of %0d measured descriptors came out at %0.3f bytes, sent for %0.2f", part, traffic,
+                     measured_records, measured_accepts, bytes_mean, offered));
+    end
+    if (records == 0) begin
+      fail($sformatf("%s: %s: no record was judged for latency", part, traffic));
+    end
+  endtask
+
+  // Record sizes that vary, warm contexts, four lanes in every cycle and egress always ready: drawn at 20,
+  // 17.33 and 16 bytes, then six groups of 6-unit records and six of 2-unit records. Every record is held to
+  // 16 cycles. Above 16 bytes the admission limit may hold the ports, but the records that it admits must
+  // still meet the latency. The drawn mixes run 18,000 cycles before their 6,000-cycle window, because
+  // their late records come from rare runs of large records, which 6,400 cycles at 16 bytes miss on some seeds.
+  task automatic test_size_latency();
+    int mixes [3][5] = '{'{4, 0, 0, 0, 12}, '{1, 1, 1, 1, 2}, '{8, 0, 0, 0, 8}};
+    real rate;
+    real offered;
+    longint records;
+    longint over;
+    string failed;
+
+    first_reset();
+    warm_every_destination();
+    failed = "";
+
+    // drawn sizes
+    foreach (mixes[m]) begin
+      set_size_weights(mixes[m]);
+      offered = weights_mean_bytes(mixes[m]);
+      group_pattern = GROUPS_DRAWN;
+      measured_phase("size_latency", weights_text(mixes[m]), offered, 18400, 6000, rate, records, over);
+      if (over != 0) begin
+        failed = {failed, failed == "" ? "" : "; ", $sformatf("drawn %s (%0.2f bytes) %0d of %0d, the worst %0d",
+                                                              weights_text(mixes[m]), offered, over, records, phase_worst_latency)};
+      end
+    end
+
+    // fixed groups
+    run_groups = '{6, 6};
+    run_units = '{6, 2};
+    group_count = 0;
+    group_pattern = GROUPS_RUNS;
+    measured_phase("size_latency", runs_text(), runs_mean_bytes(), 400, 3000, rate, records, over);
+    if (over != 0) begin
+      failed = {failed, failed == "" ? "" : "; ", $sformatf("%s (%0.2f bytes) %0d of %0d, the worst %0d", runs_text(),
+                                                            runs_mean_bytes(), over, records, phase_worst_latency)};
+    end
+
+    if (failed != "") begin
+      fail($sformatf("size latency: records of varied sizes from four ports to four lanes took more than %0d cycles from acceptance to the transfer of their last unit: %s",
+                     LATENCY_TARGET, failed));
+    end
+    finish_run();
+  endtask
+
+  // Full headers with FLUSH_TIMEOUT at 1 and then 2, egress always ready, every record held to 16 cycles.
+  // First, 128 full headers per port from an idle block, every destination used once, as in first_use.
+  // Then, on warm contexts, 6-unit records offered at four per cycle for 3,000 cycles, and the same at 5
+  // for comparison. The timer only bounds how long a lightly loaded link holds a record (specification,
+  // Flush), so a short one must not make records late.
+  task automatic test_flush_short();
+    real rate;
+    longint records;
+    longint over;
+    longint violations_before;
+    longint eligible_before;
+    string failed;
+
+    first_reset();
+    failed = "";
+
+    // first use from an idle block
+    for (int value = 1; value <= 2; value++) begin
+      if (value != 1) begin
+        core_reset(CORE_RESET_CYCLES);
+        wait_core_ready();
+      end
+      cfg_write(ADDRESS_FLUSH_TIMEOUT, 32'(value));
+      cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'(value), "FLUSH_TIMEOUT before the full headers");
+
+      start_phase();
+      violations_before = latency_violations;
+      eligible_before = eligible_records;
+      group_count = 0;
+      group_pattern = GROUPS_FIRST_USE;
+      traffic_mode = TRAFFIC_GROUPS;
+      while (group_count < 128) begin
+        @(cycle_done);
+      end
+      traffic_mode = TRAFFIC_QUEUED;
+      wait_drained();
+      records = eligible_records - eligible_before;
+      over = latency_violations - violations_before;
+
+      $display("NOTE flush_short: FLUSH_TIMEOUT %0d, 128 full headers per port from an idle block, every destination used once: worst latency %0d, %0d of %0d records over %0d cycles",
+               value, phase_worst_latency, over, records, LATENCY_TARGET);
+      if (records != 4 * 128) begin
+        fail($sformatf("flush short: FLUSH_TIMEOUT %0d: %0d of %0d full headers from an idle block were judged for latency", value,
+                       records, 4 * 128));
+      end
+      if (over != 0) begin
+        failed = {failed, failed == "" ? "" : "; ",
+                  $sformatf("first use with FLUSH_TIMEOUT %0d, %0d of %0d, the worst %0d", value, over, records, phase_worst_latency)};
+      end
+    end
+
+    // warm contexts
+    cfg_write(ADDRESS_FLUSH_TIMEOUT, 5);
+    warm_every_destination();
+    set_size_weights('{0, 0, 0, 0, 16});
+    for (int value = 1; value <= 2; value++) begin
+      cfg_write(ADDRESS_FLUSH_TIMEOUT, 32'(value));
+      cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'(value), "FLUSH_TIMEOUT before the 6-unit records");
+      group_pattern = GROUPS_DRAWN;
+      measured_phase("flush_short", $sformatf("FLUSH_TIMEOUT %0d, warm, %s", value, weights_text(size_weights)), 24.0, 0, 3000,
+                     rate, records, over);
+      if (over != 0) begin
+        failed = {failed, failed == "" ? "" : "; ", $sformatf("6-unit records on warm contexts with FLUSH_TIMEOUT %0d, %0d of %0d, the worst %0d",
+                                                              value, over, records, phase_worst_latency)};
+      end
+    end
+    cfg_write(ADDRESS_FLUSH_TIMEOUT, 5);
+    cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'd5, "FLUSH_TIMEOUT restored");
+    measured_phase("flush_short", $sformatf("FLUSH_TIMEOUT 5, warm, %s", weights_text(size_weights)), 24.0, 0, 3000, rate, records,
+                   over);
+    if (over != 0) begin
+      failed = {failed, failed == "" ? "" : "; ", $sformatf("6-unit records on warm contexts with FLUSH_TIMEOUT 5, %0d of %0d, the worst %0d",
+                                                            over, records, phase_worst_latency)};
+    end
+
+    if (failed != "") begin
+      fail($sformatf("flush short: full headers offered at four per cycle took more than %0d cycles from acceptance to the transfer of their last unit: %s",
+                     LATENCY_TARGET, failed));
+    end
+    finish_run();
+  endtask
+
+  // Fixed groups of one record size per cycle, a run of 6-unit groups and then a run of 2-unit groups,
+  // at 14.15, 14.86 and 15.27 bytes, four lanes in every cycle and egress always ready. The rate must be four
+  // per cycle, taken as 3.99 over 3,000 cycles after 400 of the same traffic, a loss of 30 descriptors, and
+  // every record is held to 16 cycles.
+  task automatic test_size_runs();
+    int runs [3][2] = '{'{5, 8}, '{6, 8}, '{5, 6}};
+    real rate;
+    longint records;
+    longint over;
+    string slow;
+    string late;
+
+    first_reset();
+    warm_every_destination();
+    slow = "";
+    late = "";
+    foreach (runs[r]) begin
+      run_groups = runs[r];
+      run_units = '{6, 2};
+      group_count = 0;
+      group_pattern = GROUPS_RUNS;
+      measured_phase("size_runs", runs_text(), runs_mean_bytes(), 400, 3000, rate, records, over);
+      if (rate < 3.99) begin
+        slow = {slow, slow == "" ? "" : "; ", $sformatf("%s (%0.2f bytes) %0.4f", runs_text(), runs_mean_bytes(), rate)};
+      end
+      if (over != 0) begin
+        late = {late, late == "" ? "" : "; ", $sformatf("%s (%0.2f bytes) %0d of %0d, the worst %0d", runs_text(), runs_mean_bytes(),
+                                                        over, records, phase_worst_latency)};
+      end
+    end
+
+    if (slow != "") begin
+      fail($sformatf("size runs: four ports to four lanes with fixed groups below 16 bytes sustained fewer than 3.99 descriptors per cycle: %s",
+                     slow));
+    end
+    if (late != "") begin
+      fail($sformatf("size runs: records of fixed groups below 16 bytes took more than %0d cycles from acceptance to the transfer of their last unit: %s",
+                     LATENCY_TARGET, late));
+    end
+    finish_run();
+  endtask
+
+  // Drawn record sizes at four lanes in every cycle and egress always ready. First 3- and 4-unit records at
+  // 15 bytes, held to 3.999 per cycle over 6,000 cycles after 400: the egress has close to a unit per cycle
+  // left after records, link headers and frame ends, so only the window's edges may cost descriptors, six
+  // at most. Then 4-unit records from an idle block for comparison, and 2,000 cycles of 2- to 5-unit records
+  // at 14 bytes followed at once by 4-unit records, held from the switch plus 400 cycles to 3.9375 per
+  // cycle, the rate that the specification's Throughput section gives for exactly 16-byte records.
+  task automatic test_size_return();
+    int steady [5] = '{0, 4, 12, 0, 0};
+    int smaller [5] = '{4, 4, 4, 4, 0};
+    int exact [5] = '{0, 0, 16, 0, 0};
+    real rate;
+    real idle_rate;
+    longint records;
+    longint over;
+
+    first_reset();
+    warm_every_destination();
+
+    // steady 15 bytes
+    set_size_weights(steady);
+    group_pattern = GROUPS_DRAWN;
+    measured_phase("size_return", weights_text(steady), weights_mean_bytes(steady), 400, 6000, rate, records, over);
+    if (rate < 3.999) begin
+      fail($sformatf("size return: four ports to four lanes with drawn %s (%0.2f bytes) sustained %0.4f descriptors per cycle against 3.999",
+                     weights_text(steady), weights_mean_bytes(steady), rate));
+    end
+
+    // idle 4-unit records
+    set_size_weights(exact);
+    measured_phase("size_return", {weights_text(exact), " from an idle block"}, 16.0, 400, 6000, idle_rate, records, over);
+
+    // 4-unit records after smaller ones
+    set_size_weights(smaller);
+    traffic_mode = TRAFFIC_GROUPS;
+    wait_cycles(2000);
+    set_size_weights(exact);
+    measured_phase("size_return", $sformatf("%s for 2000 cycles, then %s", weights_text(smaller), weights_text(exact)), 16.0, 400,
+                   6000, rate, records, over);
+    if (rate < 3.9375) begin
+      fail($sformatf("size return: 4-unit records after 2000 cycles of drawn %s (%0.2f bytes) sustained %0.4f descriptors per cycle from 400 cycles after the switch against 3.9375, and %0.4f from an idle block",
+                     weights_text(smaller), weights_mean_bytes(smaller), rate, idle_rate));
+    end
+    finish_run();
+  endtask
+
   // start
   initial begin
     errors = 0;
@@ -4201,6 +4471,9 @@ module hcp_tb;
     refused_cycles = 0;
     record_logging = 0;
     size_weights = '{0, 0, 16, 0, 0};
+    size_weight_total = 16;
+    run_groups = '{4, 4};
+    run_units = '{5, 2};
     drawn_full_address = -1;
     stuck_cycles = 0;
     progress = 0;
@@ -4330,6 +4603,10 @@ module hcp_tb;
           "stall_return": test_stall_return();
           "size_mix": test_size_mix();
           "size_groups": test_size_groups();
+          "size_latency": test_size_latency();
+          "flush_short": test_flush_short();
+          "size_runs": test_size_runs();
+          "size_return": test_size_return();
           default: fatal($sformatf("unknown test %s", run_tests[t]));
         endcase
       end
