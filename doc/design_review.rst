@@ -322,7 +322,7 @@ the RTL, by working legal traffic through them and running the cases in a copy o
      - ``FLUSH_TIMEOUT`` at 1 or 2: full headers from an idle block take up to 17 cycles (59 of 512
        records). Present without the floor as well (355 records).
      - None yet. Listed in the specification.
-     - Open.
+     - Open. Bench test ``flush_short`` runs it, with 6-unit records on warm contexts as well, and fails.
    * - A4
      - minor
      - The specification said that F equals V for full headers from an idle block; in the first seven

@@ -103,10 +103,8 @@ The latency of a record is the cycle of the egress transfer that carries its las
 cycle in which its descriptor was accepted. It is 11 cycles for a record that meets no queue and whose
 word is completed or followed at once. The requirement is 16 cycles for a descriptor accepted after a
 cycle with ``egr_tready`` high, while ``egr_tready`` stays high until its record is transferred. The block
-meets it except in two kinds of traffic, which the specification lists under Open cases in its section
-Admission limit: a switch at four per cycle from ordinary records to full headers (up to 23 cycles), and
-record sizes drawn independently at a mean of exactly 16 bytes from 2- and 6-unit or 2- to 6-unit
-records (up to 18 cycles).
+meets it except in the traffic that the specification lists under Open cases in its section Admission
+limit.
 
 Egress stream
 =============

@@ -394,59 +394,97 @@ cycle.
 Open cases
 ~~~~~~~~~~
 
-The sizes of the records in flight are unknown for seven cycles after acceptance, and two kinds of
-legal traffic still take more than 16 cycles or run below four per cycle.
+The sizes of the records in flight are unknown for seven cycles after acceptance, so V and F estimate
+them. In the legal traffic below the estimate is wrong, and records take more than 16 cycles or the
+ports are held below four per cycle. Each case has four ports offering to four lanes in every cycle with
+``egr_tready`` high. The figures are from the bench of 9f23e48 with seed 21, except those of ``burst``,
+which runs eight seeds.
 
-With records of 15.25 bytes at four per cycle (the throughput workload), V gains 24 - 8.75 - 16 units
-per cycle and stays at 0, so the floor at 0 has already absorbed the excess of the descriptors whose
-refunds are still on their way. If the traffic then turns to full headers, as after a clear of all,
-those refunds hold V near 0 for eight cycles while the real backlog grows by 8 units per cycle. F sees
-the full headers once they have filled the merge input register for five cycles, twelve cycles after
-the switch, when the backlog has already grown by about 96 units. A V or F that never understates the
-backlog must count every descriptor of unknown size at 6 units. At four per cycle that adds 8 units for
-each cycle of unknown sizes, 56 units for the seven cycles until a size is known, which alone fills the
-bound and would hold the throughput workload below four per cycle. In the bench such a count kept
-every record within 15 cycles and held the throughput workload to 2.9 per cycle (run record Admission
-limit and latency in the bench, section Admission on an exact count). The size is known at the end of lane
-stage 5 and can reach a band register no earlier than cycle 7. Closing the case therefore needs either
-a lower admission rate or a latency budget for it, and it is left open. The bench runs this sequence
-(``test=burst``, in a run of its own) and fails on it. Records take up to 23 cycles after a switch to
-first use and up to 21 after a clear of all, and the bench's own sequence reaches 22 and 19 cycles on
-its eight seeds. Each group of four full headers then tends to
-leave as a frame of its own, closed by the age rule of the flush, and acceptance settles near 2.1
-descriptors per cycle instead of the 2.67 that 6-unit records allow.
+.. list-table::
+   :header-rows: 1
 
-With record sizes drawn independently, a few vectors of large records in a row fill the word
-reservation of ``hcp_merge`` (see Merge and word queue) although the SRAM FIFO has room. ``rec_ready``
-then falls for a cycle, about four times in 1,000 cycles for records of 2 and 6 units at a mean of 15
-bytes, the lanes lower their ready a cycle later, a descriptor waits, and the wait age closes every
-port. Such records run at 3.94 descriptors per cycle instead of four. A queue of eight entries with
-limits of 12 and 6 words removes the pauses, but its 1,036 flops do not fit the top's 23 chains of 400
-flops, so the queue keeps six entries. At a mean of exactly 16 bytes the egress is the bottleneck and V
-stays above 0, so it counts the records in flight at 6 units and holds the ports early, while F counts
-them at 2 units. Records of 2 and 6 units then take up to 18 cycles, and records of 2 to 6 units up to
-17 (``test=size_mix``). Records of 3 and 5 units at 16 bytes, and records of 2 to 6 units at 15 bytes,
-meet the latency. A floor that counts the records in flight at the mean size of the last seven cycles
-keeps every record of these mixes within 16 cycles, but holds the 15-byte mix of 2 and 6 units further
-below four per cycle.
+   * - traffic
+     - bench part
+     - result
+   * - switch from the throughput workload to full headers, by first use or a clear of all
+     - ``burst``
+     - up to 22 cycles after a switch to first use and 19 after a clear of all (23 and 21 on other
+       seeds), then about 2.1 descriptors per cycle
+   * - drawn sizes, 6 units with probability 3/4, else 2 units (20 bytes)
+     - ``size_latency``
+     - up to 22 cycles, 39,674 of 59,340 records over 16
+   * - drawn sizes, one record in three of 6 units, the others of 2 to 5 units (17.33 bytes)
+     - ``size_latency``
+     - up to 17 cycles, 18 of 88,444 records over 16
+   * - drawn sizes, 2 or 6 units (16 bytes)
+     - ``size_latency``, ``size_mix``
+     - up to 17 cycles, 20 of 93,120 records over 16; 3.822 descriptors per cycle
+   * - drawn sizes at 16 bytes, 3 or 5 units, or 2 to 6 units
+     - ``size_mix``
+     - 3.911 and 3.859 descriptors per cycle
+   * - six cycles of 6-unit records, then six of 2-unit records (16 bytes)
+     - ``size_latency``
+     - up to 18 cycles, 508 of 10,432 records over 16; 3.063 descriptors per cycle
+   * - full headers with ``FLUSH_TIMEOUT`` 1 or 2, from an idle block or on warm contexts
+     - ``flush_short``
+     - 17 cycles for 59 of 512 records from an idle block, and for 748 (value 1) and 747 (value 2) of
+       6,016 on warm contexts, where value 5 keeps every record within 15 cycles
+   * - full headers after a frame closes on its size
+     - none
+     - 17 or 18 cycles while the traffic lasts, found by working the pattern through the design
+   * - drawn sizes, 2 or 6 units (15 bytes)
+     - ``size_mix``
+     - 3.943 descriptors per cycle
+   * - five or six cycles of 6-unit records, then six or eight of 2-unit records (14.15 to 15.27 bytes)
+     - ``size_runs``
+     - 3.359 to 3.668 descriptors per cycle
+   * - drawn sizes, 3 units with probability 1/4, else 4 units (15 bytes)
+     - ``size_return``
+     - 3.997 descriptors per cycle
+   * - exactly 4 units (16 bytes), from an idle block or after 2,000 cycles at 14 bytes
+     - ``size_return``
+     - 3.877 descriptors per cycle, against 3.938 for 16 units in every cycle in records of mixed sizes
+       (see Throughput)
 
-Records in fixed groups of one size per cycle fall below four per cycle when a run of five or more
-cycles of larger records is followed by smaller ones, because F then counts the smaller records in
-flight at the larger size. Runs of five or six cycles of 6-unit records followed by 2-unit records, at
-12.7 to 15.4 bytes, run at 3.27 to 3.75 descriptors per cycle. Runs of four cycles of 6-unit records
-followed by 2-unit records, at 12.3 to 15.1 bytes, run at 3.91 to 3.98, held by the word reservation as
-the drawn sizes are. Runs of four cycles of 5-unit records followed by 2- or 3-unit records run at four
-per cycle (``test=size_groups`` for the 14-byte case). At exactly 16 bytes, six cycles of 6-unit records
-followed by six of 2-unit records run at 3.06 per cycle with records up to 18 cycles. These rates come
-from fixed patterns run in a copy of the bench (run record Admission limit and latency in the bench,
-section Size history over gaps).
+Records larger than estimated cause the first six rows. V counts each descriptor at 6 units and refunds
+the difference when its record reaches the merge input register. While V sits at its floor of 0 those
+refunds are lost, and the refunds of the records then in flight later hold V below the backlog. F counts
+the records in flight at the smallest size of the last five cycles of known records, which is 2 units
+as soon as one 2-unit record is among them. After a switch to full headers, and with sizes that vary
+from record to record, neither follows the backlog, which grows past the 80 units of the budget. At a
+mean of 16 bytes the egress is the bottleneck and V stays above 0, so it counts the records in flight at
+6 units and holds the ports early, while F counts them at 2 units.
 
-Two further cases were found by working patterns through the design, and the bench does not run them.
-With full headers at four per cycle, a frame that closes on its size can start a mode in which the age
-rule flushes the tail of every second vector: each flush adds unused units and a link header that reach V and K only as the word leaves, the
-word queue stays at five or six words, and records take 17 or 18 cycles until the traffic changes. With
-``FLUSH_TIMEOUT`` at 1 or 2, full headers from an idle block take up to 17 cycles (59 of 512 records),
-because every gap in acceptance flushes a partly filled word; values of 3 to 5 meet 16 cycles.
+Units that reach V and K late cause the next two rows. A partly filled word that is flushed, by the
+timer or by the age rule, and a frame end add unused units and a link header, which reach V and K only
+when the word leaves the packer, after the descriptors that they delay were accepted. The floor's bound
+is 17 units lower only while the frame has less than 240 units of room. With ``FLUSH_TIMEOUT`` at 1 or
+2 every gap in acceptance flushes a word, and with full headers after a frame closes on its size the age
+rule flushes the tail of every second vector, so the word queue stays at five or six words.
+
+Holds without a backlog cause the last four rows. With drawn sizes, a few vectors of large records in
+a row fill the word reservation of ``hcp_merge`` (see Merge and word queue) although the SRAM FIFO has
+room. ``rec_ready`` then falls for a cycle, about four times in 1,000 cycles for records of 2 and 6
+units at 15 bytes, the lanes lower their ready a cycle later, a descriptor waits, and the wait age closes
+every port. A word queue of eight entries with limits of 12 and 6 words removes these pauses, but its
+1,036 flops do not fit the top's 23 chains of 400 flops. After five or more cycles of 6-unit records, F
+counts the 2-unit records that follow at 6 units and closes the ports. After five cycles of 4-unit
+records F equals K, and F with the wait charge of 16 units that flowing traffic carries and the four
+open ports at 6 units then exceeds the floor's lowered bound while a frame ends, although K is 0. With
+records of exactly 4 units this closes the ports once or twice in each frame, and with records of 3 and
+4 units whenever five cycles in a row bring only 4-unit records near a frame's end.
+
+No admission rule removes these cases together. A rule that never lets a record pass 16 cycles must
+count every record of unknown size at 6 units, which at four per cycle adds 8 units for each of the
+seven cycles, 56 of the 80 units of the budget. On the block such a count kept every bench record within
+15 cycles and held the throughput workload to 2.9 descriptors per cycle. A model of the admission alone,
+which favours the block, gives the most that such a rule can carry: records of 2 and 6 units at 15
+bytes at 3.67 descriptors per cycle and records of 3 and 4 units at 3.94, or at 3.84 and 3.97 with each
+port held on its own. With sizes known at the end of lane stage 4, the earliest point after the
+context's SRAM read, the same mixes reach 3.86 and 3.97, or 3.93 and 3.99 port by port (run record
+Admission limit and latency in the bench, sections Admission on an exact count and Bound on a safe
+admission rule). The 16-cycle latency in all legal traffic and four descriptors per cycle at 16 bytes
+or less are therefore not met together by this pipeline, and the block keeps the estimates.
 
 Context clears
 --------------
@@ -529,12 +567,14 @@ and its last word carries 2 units, so 252 records leave in 64 word cycles, 3.94 
 itself bounds this case at about 3.98 per cycle: a 64-word frame has 1,022 units behind its link header,
 which hold 255 records of 4 units. Closing a frame inside a vector would need a second rotation of the
 vector in the same cycle, which costs a second 768-bit shifter, so the packer is left as it is. At a
-mean of exactly 16 bytes the block therefore falls short of the requirement. With sizes drawn at
-random it also falls short below 16 bytes, because the word reservation pauses the merge (see Open
-cases).
+mean of exactly 16 bytes the block therefore falls short of the requirement. Records of mixed sizes
+that fill 16 units in every cycle reach the 3.94, and records of exactly 4 units do not, because the
+floor of the admission limit closes the ports at frame ends. Below 16 bytes the block falls short with
+drawn sizes and with some fixed groups of sizes (see Admission limit, Open cases).
 
-The bench measures these rates with egress always ready (bench of commit c219689, seed 21 for the drawn
-mixes, 6,000 cycles after 400 of the same traffic):
+The bench measures these rates with egress always ready (bench of commit 9f23e48; the 16-unit cycles
+over 2,000 cycles of ``test=merge``, the others over 6,000 cycles after 400 of the same traffic, seed 21
+for the drawn mixes):
 
 .. list-table::
    :header-rows: 1
@@ -547,22 +587,28 @@ mixes, 6,000 cycles after 400 of the same traffic):
      - 4.000
    * - drawn, 2 and 6 units
      - 15 bytes
-     - 3.944
+     - 3.943
    * - drawn, 2 to 6 units
      - 15 bytes
-     - 3.990
-   * - exactly 4 units
+     - 3.996
+   * - drawn, 3 and 4 units
+     - 15 bytes
+     - 3.997
+   * - 16 units in every cycle, mixed sizes
      - 16 bytes
      - 3.938
+   * - exactly 4 units
+     - 16 bytes
+     - 3.877
    * - drawn, 3 and 5 units
      - 16 bytes
-     - 3.893
+     - 3.911
    * - drawn, 2 to 6 units
      - 16 bytes
-     - 3.868
+     - 3.859
    * - drawn, 2 and 6 units
      - 16 bytes
-     - 3.799
+     - 3.822
 
 Merge and word queue
 --------------------

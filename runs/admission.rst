@@ -345,3 +345,71 @@ time (design review A2), so first use reached 23 cycles. Both parts of requireme
 therefore cannot be met by the admission alone while record sizes stay unknown for seven cycles: a count
 that keeps every record within 16 cycles in all legal traffic holds ordinary traffic to about 2.9 per
 cycle, and one that lets ordinary traffic through at four per cycle must estimate the sizes in flight.
+
+Bound on a safe admission rule
+==============================
+
+Every form above either estimates the sizes of the records in flight, and then misses 16 cycles when
+they turn out larger, or counts them at 6 units, and then holds ordinary traffic below four per cycle.
+A model of the admission alone (model/admission_bound.tcl, run with its default of 60,000 cycles;
+lines of its output below) asks how far the second kind can go at best. It accepts descriptors in every cycle in which all four ports
+offer one, draws each record's size from a mix, and drains a fluid egress of 16 units in every cycle,
+with a 2-unit link header and the unused units of the last word at each frame end. The rule knows the
+sizes of records accepted more than ``delay`` cycles ago and counts every later one at 6 units, which
+records of warm contexts can reach (every header group changed and a far address), and accepts as many
+descriptors as keep at most 80 units ahead of each one's last unit (specification, Admission limit).
+Frame ends aside, it is the most permissive rule that no later choice of sizes can push past 16 cycles. It accepts
+four or none in the column "all ports", as the block does, and any number in "per port". The model
+favours the block: the egress never loses part of a word, and the rule does not hold back room for the
+frame ends of records in flight, which is why the most units found ahead of a record ("ahead") exceed
+80 in some runs at a short delay. Accepting less in one cycle in order to accept more later was not
+modelled.
+
+::
+
+   mix                          delay    all ports     per port    ahead
+   2 and 6 units, 15 bytes          7       3.6681       3.8435       64
+   2 and 6 units, 15 bytes          6       3.8623       3.9329       64
+   2 and 6 units, 15 bytes          5       3.9439       3.9726       64
+   2 and 6 units, 15 bytes          4       3.9773       3.9885       68
+   2 and 6 units, 15 bytes          3       3.9902       3.9952       72
+   2 and 6 units, 15 bytes          2       3.9969       3.9981       72
+   2 and 6 units, 15 bytes          0       3.9996       3.9998       80
+   3 and 4 units, 15 bytes          7       3.9426       3.9743       33
+   3 and 4 units, 15 bytes          6       3.9718       3.9919       33
+   3 and 4 units, 15 bytes          5       3.9987       3.9996       33
+   3 and 4 units, 15 bytes          4       4.0000       4.0000       33
+   2 to 6 units, 15 bytes           7       3.6449       3.8811       49
+   2 to 6 units, 15 bytes           6       3.9197       3.9697       52
+   2 to 6 units, 15 bytes           5       3.9795       3.9924       57
+   2 to 6 units, 15 bytes           4       3.9960       3.9988       57
+   2 to 6 units, 15 bytes           3       3.9995       3.9998       57
+   2 and 6 units, 16 bytes          7       3.6160       3.7752       70
+   2 and 6 units, 16 bytes          6       3.7626       3.8474       72
+   2 and 6 units, 16 bytes          0       3.9409       3.9457       94
+   2 to 6 units, 16 bytes           7       3.6028       3.8194       58
+   2 to 6 units, 16 bytes           6       3.8039       3.8927       63
+   2 to 6 units, 16 bytes           0       3.9591       3.9619       95
+   exactly 4 units, 16 bytes        7       3.9375       3.9375       32
+
+The block learns a size seven cycles after acceptance (delay 7). There the safe rule carries the
+15-byte mixes at 3.64 to 3.97 descriptors per cycle, below the 3.944 to 3.997 that the block reaches by
+estimating. A size can be known no earlier than the end of lane stage 4, where the context read from
+the SRAM is first compared, and it then needs the lane's output register and a band register before
+the admission sum, which is delay 6: 3.86 to 3.99 per cycle. Taking 3.99 as four per cycle, as the
+bench does, the 2- and 6-unit mix needs a delay of 3 or less, 2 to 6 units a delay of 4 (5 per port),
+and 3 and 4 units a delay of 5 (6 per port). At 16 bytes no delay reaches the egress bound of about
+3.98, and at a delay of 6 or 7 the drawn 16-byte mixes run at 3.60 to 3.89, below the 3.938 of
+exactly 16-byte records.
+
+The reason is the same in every row. At four per cycle each cycle of unknown sizes adds 8 units of
+possible excess (four records of up to 6 units against 16 units drained), so at delay 7 four
+descriptors can be accepted only while the known backlog is 0. With sizes that vary from record to
+record the known backlog is above 0 in a large share of cycles, so a rule that never lets a record pass
+16 cycles must hold a port in those cycles, and a rule that keeps four per cycle must guess. The
+pipeline's length sets the 80 units, and the context's SRAM read sets the delay, so requirement 1 (four
+per cycle at 16 bytes or less) and requirement 4 (16 cycles) cannot both hold in all legal traffic with
+this pipeline, whatever the admission rule. Meeting both needs a decision on the requirements, such as
+a latency budget for traffic whose record sizes vary, or a throughput requirement stated for a spread
+of sizes; a pipeline that knows sizes two cycles after acceptance would need the context before the
+descriptor reaches its lane.
