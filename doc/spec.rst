@@ -354,7 +354,7 @@ descriptor accepted while V is at most 56 finds at most 80 units ahead of its ow
 five word cycles, and reaches the pins by cycle 16. In ordinary traffic the records are smaller than 6
 units, and the corrections R reach V eight cycles after acceptance, so V rises by 8 units in each of
 those cycles while traffic starts at four per cycle. It reaches about 64 units, which can hold the ports
-for a cycle, and then stays near 0 while records average 16 bytes or less. A burst of full headers at
+for a cycle, and then stays near 0 while records average less than 16 bytes. A burst of full headers at
 four per cycle adds 8 units per cycle, and with the wait charge of 16 units that flowing traffic
 carries it is accepted for six cycles and held in the seventh. The review's throughput case (four
 cycles of 24-unit vectors, then twelve of 8-unit vectors) peaks at 32 units plus the start-up excess,
@@ -373,8 +373,9 @@ packer, after the descriptors that they delay were accepted. The records that ca
 descriptor accepted now are those of the last eight cycles of acceptances and the merge stages, at
 most 240 units, so ``hcp_packer`` reports a frame with less room than that and a tail that holds units,
 and the floor's bound is then 17 units lower. With full headers from an idle block, F equals V from the
-eighth cycle of the burst, when their sizes are known, and the lower bound keeps every record within 16
-cycles. In the first seven cycles F counts them at 2 units, and V alone holds the ports. V keeps its bound at a frame's end: it counts the
+eighth cycle of the burst, when their sizes are known, and with ``FLUSH_TIMEOUT`` at 3 to 5 the lower
+bound keeps every record within 16 cycles (see Open cases for 1 and 2). In the first seven cycles F
+counts them at 2 units, and V alone holds the ports. V keeps its bound at a frame's end: it counts the
 records in flight at 6 units, and a bound lowered for V as well would hold the bench's bursts of
 24-byte and 8-byte records to 3.92 descriptors per cycle.
 
