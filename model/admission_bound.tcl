@@ -1,11 +1,13 @@
 #!/usr/bin/env tclsh
-# usage: tclsh model/admission_bound.tcl [cycles]
+# usage: tclsh model/admission_bound.tcl [cycles] [latency]
 
 set cycles [expr {[llength $argv] > 0 ? [lindex $argv 0] : 60000}]
-# at most 80 units ahead of its last unit keep a record within 16 cycles; the egress is fluid, which
-# favours the block
-set bound 80
+set latency [expr {[llength $argv] > 1 ? [lindex $argv 1] : 16}]
+
+# the pipeline takes 11 cycles, and 16 units ahead of a record's last unit cost it one more; the egress
+# is fluid, which favours the block
 set drain 16
+set bound [expr {$drain * ($latency - 11)}]
 set largest 6
 set frame_units 1024
 set word_units 16
@@ -92,7 +94,7 @@ proc run {weights delay per_port cycles} {
   return [list [expr {double($accepted) / $cycles}] $worst]
 }
 
-puts "cycles $cycles, bound $bound units, egress $drain units per cycle"
+puts "cycles $cycles, latency $latency cycles, bound $bound units, egress $drain units per cycle"
 puts [format "%-28s %5s %12s %12s %8s" mix delay "all ports" "per port" ahead]
 foreach mix $mixes {
   lassign $mix name weights

@@ -413,3 +413,25 @@ this pipeline, whatever the admission rule. Meeting both needs a decision on the
 a latency budget for traffic whose record sizes vary, or a throughput requirement stated for a spread
 of sizes; a pipeline that knows sizes two cycles after acceptance would need the context before the
 descriptor reaches its lane.
+
+The model's second argument sets the latency instead of 16 cycles (16 units of bound for each cycle
+beyond the 11 of the pipeline). At the block's delay of 7 it gives, with ``tclsh
+model/admission_bound.tcl 60000 18`` and ``60000 20``:
+
+::
+
+   mix                          delay    all ports     per port    ahead
+   latency 18, bound 112
+   2 and 6 units, 15 bytes          7       3.9905       3.9956       84
+   3 and 4 units, 15 bytes          7       4.0000       4.0000       33
+   2 to 6 units, 15 bytes           7       3.9995       3.9998       57
+   2 and 6 units, 16 bytes          7       3.9119       3.9273       96
+   2 to 6 units, 16 bytes           7       3.9427       3.9518       90
+   latency 20, bound 144
+   2 and 6 units, 15 bytes          7       3.9999       4.0000       84
+   2 and 6 units, 16 bytes          7       3.9458       3.9498      136
+   2 to 6 units, 16 bytes           7       3.9626       3.9642      126
+
+So a latency of 18 cycles lets a rule that never misses it carry every 15-byte mix at 3.99 or more
+with sizes as late as the block learns them, and 20 cycles at four per cycle. The 2- and 6-unit mix at
+16 bytes stays below the 3.938 of exactly 16-byte records at 18 cycles and passes it at 20.
