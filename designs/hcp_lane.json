@@ -49,7 +49,7 @@
       "+test=workload,compress,latency,order,merge,stall,clear,config,random",
       "+test=soak,first_use,size_step,stall_return,size_groups +seeds=3,11,19,27,35,43,51,59",
       "+test=burst +seeds=3,11,19,27,35,43,51,59",
-      "+test=size_mix,size_latency,flush_short,size_runs,size_return +seed=21",
+      "+test=size_mix,size_latency,flush_short,size_runs,size_return,close_pause +seed=21",
       "+test=reset_core +seeds=1,2 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_cfg +cfg_phase_ns=0.81 +seeds=3,4 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +cfg_phase_ns=0.13 +seeds=5,6 +verilator+rand+reset+2 +verilator+seed+13",

@@ -236,6 +236,7 @@ module hcp_tb;
   // ports
   int     traffic_mode;
   int     group_pattern;
+  int     group_pause_percent;
   longint group_count;
   int     offer_percent;
   int     random_pool [$];
@@ -305,6 +306,7 @@ module hcp_tb;
   int           frame_log [$];
   int           size_weights [5];
   int           size_weight_total;
+  longint unsigned size_state;
   int           run_groups [2];
   int           run_units [2];
   int           drawn_full_address;
@@ -1105,10 +1107,18 @@ module hcp_tb;
     end while (sizes[3] < 2 || sizes[3] > 6);
   endfunction
 
-  // record sizes drawn independently, weighted for 2 to 6 units
+  // Record sizes drawn independently, weighted for 2 to 6 units. While size_state is not 0 they come from
+  // that stream alone, so phases that start it from one value draw the same sizes in the same order.
   function automatic int drawn_size();
     int pick;
-    pick = random_below(size_weight_total);
+    if (size_state != 0) begin
+      size_state ^= size_state << 13;
+      size_state ^= size_state >> 7;
+      size_state ^= size_state << 17;
+      pick = int'(size_state % 64'(size_weight_total));
+    end else begin
+      pick = random_below(size_weight_total);
+    end
     for (int s = 0; s < 5; s++) begin
       if (pick < size_weights[s]) begin
         return s + 2;
@@ -1232,7 +1242,7 @@ module hcp_tb;
         presented_expect[p] = 0;
       end
     end
-    if (traffic_mode == TRAFFIC_GROUPS && all_free) begin
+    if (traffic_mode == TRAFFIC_GROUPS && all_free && !(group_pause_percent != 0 && chance(group_pause_percent))) begin
       plan_group();
     end
   endfunction
@@ -1882,6 +1892,7 @@ module hcp_tb;
     random_full = 0;
     random_pool.delete();
     group_pattern = GROUPS_WORKLOAD;
+    group_pause_percent = 0;
     group_count = 0;
     switch_by_clear = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1896,6 +1907,7 @@ module hcp_tb;
     refused_cycles = 0;
     frames_size_checked = 0;
     drawn_full_address = -1;
+    size_state = 0;
     wait_drained();
     record_logging = 0;
     record_log.delete();
@@ -4215,18 +4227,42 @@ module hcp_tb;
     finish_run();
   endtask
 
-  // Full headers with FLUSH_TIMEOUT at 1 and then 2, egress always ready, every record held to 16 cycles.
-  // First, 128 full headers per port from an idle block, every destination used once, as in first_use.
-  // Then, on warm contexts, 6-unit records offered at four per cycle for 3,000 cycles, and the same at 5
-  // for comparison. The timer only bounds how long a lightly loaded link holds a record (specification,
-  // Flush), so a short one must not make records late.
+  // FLUSH_TIMEOUT at 1 and 2 against 5, four ports offering to four lanes in every cycle, egress always
+  // ready, every record held to 16 cycles. The timer is only an upper limit on how long a lightly loaded
+  // link holds a record (Jamalpur-HCP specification, Flush), so under load a short one must neither make
+  // records late nor cost descriptors per cycle.
+  // - 128 full headers per port from an idle block, every destination used once, as in first_use, at 1
+  //   and 2.
+  // - On warm contexts, 6-unit records for 3,000 cycles from the first offer, at 1, 2 and 5. The rate at 1
+  //   and 2 must reach the rate at 5 less 0.01.
+  // - On warm contexts, 4-unit records for 6,016 cycles after 400, at 1 and 2, held to 3.9375 per cycle,
+  //   the rate that the specification's Throughput section gives for records of exactly 16 bytes. A frame
+  //   then takes 64 word cycles, so the window holds 94 whole frames and a frame end more or less at its
+  //   edges cannot move the rate, as it could in 6,000 cycles (93.75 frames).
+  // - On warm contexts, drawn 2- and 6-unit records at 15 bytes (9 to 7, as in size_mix) for 6,000 cycles
+  //   after 400, at 1, 2 and 5, every value drawing the same sizes in the same order. The rate at 1 and 2
+  //   must reach the rate at 5 less 0.01.
+  // The tolerance of 0.01 is 30 descriptors over 3,000 cycles and 60 over 6,000. With the same sizes at
+  // both values, a window's edges can move the count by at most the backlog at each edge, the 80 units of
+  // the latency budget and a frame end of 17 units: 16 records of 6 units at the end alone for the
+  // 6-unit records, which start from a drained block (0.0054 per cycle), and 52 records of the mix's mean
+  // 3.75 units at both edges for the drawn sizes (0.0086 per cycle).
   task automatic test_flush_short();
+    int values [3] = '{1, 2, 5};
+    int six [5] = '{0, 0, 0, 0, 16};
+    int exact [5] = '{0, 0, 16, 0, 0};
+    int mixed [5] = '{9, 0, 0, 0, 7};
+    real tolerance = 0.01;
+    real six_rate [3];
+    real mixed_rate [3];
+    longint unsigned sizes_start;
     real rate;
     longint records;
     longint over;
     longint violations_before;
     longint eligible_before;
     string failed;
+    string slow;
 
     first_reset();
     failed = "";
@@ -4266,32 +4302,87 @@ module hcp_tb;
       end
     end
 
-    // warm contexts
+    // warm contexts, 6-unit records
     cfg_write(ADDRESS_FLUSH_TIMEOUT, 5);
     warm_every_destination();
-    set_size_weights('{0, 0, 0, 0, 16});
-    for (int value = 1; value <= 2; value++) begin
-      cfg_write(ADDRESS_FLUSH_TIMEOUT, 32'(value));
-      cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'(value), "FLUSH_TIMEOUT before the 6-unit records");
+    set_size_weights(six);
+    foreach (values[v]) begin
+      cfg_write(ADDRESS_FLUSH_TIMEOUT, 32'(values[v]));
+      cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'(values[v]), "FLUSH_TIMEOUT before the 6-unit records");
       group_pattern = GROUPS_DRAWN;
-      measured_phase("flush_short", $sformatf("FLUSH_TIMEOUT %0d, warm, %s", value, weights_text(size_weights)), 24.0, 0, 3000,
-                     rate, records, over);
+      measured_phase("flush_short", $sformatf("FLUSH_TIMEOUT %0d, warm, %s", values[v], weights_text(six)), 24.0, 0, 3000,
+                     six_rate[v], records, over);
       if (over != 0) begin
         failed = {failed, failed == "" ? "" : "; ", $sformatf("6-unit records on warm contexts with FLUSH_TIMEOUT %0d, %0d of %0d, the worst %0d",
+                                                              values[v], over, records, phase_worst_latency)};
+      end
+    end
+    slow = "";
+    for (int v = 0; v < 2; v++) begin
+      if (six_rate[v] < six_rate[2] - tolerance) begin
+        slow = {slow, slow == "" ? "" : ", ", $sformatf("%0.4f at %0d", six_rate[v], values[v])};
+      end
+    end
+    if (slow != "") begin
+      fail($sformatf("flush short: 6-unit records from four ports to four lanes on warm contexts sustained fewer descriptors per cycle with a short FLUSH_TIMEOUT than %0.4f at 5 less %0.2f: %s",
+                     six_rate[2], tolerance, slow));
+    end
+
+    // warm contexts, 4-unit records
+    set_size_weights(exact);
+    slow = "";
+    for (int value = 1; value <= 2; value++) begin
+      cfg_write(ADDRESS_FLUSH_TIMEOUT, 32'(value));
+      cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'(value), "FLUSH_TIMEOUT before the 4-unit records");
+      group_pattern = GROUPS_DRAWN;
+      measured_phase("flush_short", $sformatf("FLUSH_TIMEOUT %0d, warm, %s", value, weights_text(exact)), 16.0, 400, 6016, rate,
+                     records, over);
+      if (rate < 3.9375) begin
+        slow = {slow, slow == "" ? "" : ", ", $sformatf("%0.4f at %0d", rate, value)};
+      end
+      if (over != 0) begin
+        failed = {failed, failed == "" ? "" : "; ", $sformatf("4-unit records on warm contexts with FLUSH_TIMEOUT %0d, %0d of %0d, the worst %0d",
                                                               value, over, records, phase_worst_latency)};
       end
     end
-    cfg_write(ADDRESS_FLUSH_TIMEOUT, 5);
-    cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'd5, "FLUSH_TIMEOUT restored");
-    measured_phase("flush_short", $sformatf("FLUSH_TIMEOUT 5, warm, %s", weights_text(size_weights)), 24.0, 0, 3000, rate, records,
-                   over);
-    if (over != 0) begin
-      failed = {failed, failed == "" ? "" : "; ", $sformatf("6-unit records on warm contexts with FLUSH_TIMEOUT 5, %0d of %0d, the worst %0d",
-                                                            over, records, phase_worst_latency)};
+    if (slow != "") begin
+      fail($sformatf("flush short: 4-unit records (16.00 bytes) from four ports to four lanes on warm contexts with a short FLUSH_TIMEOUT sustained fewer than 3.9375 descriptors per cycle: %s",
+                     slow));
     end
 
+    // warm contexts, drawn 2- and 6-unit records at 15 bytes, the same sizes at every value
+    set_size_weights(mixed);
+    sizes_start = random64() | 64'd1;
+    foreach (values[v]) begin
+      cfg_write(ADDRESS_FLUSH_TIMEOUT, 32'(values[v]));
+      cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'(values[v]), "FLUSH_TIMEOUT before the drawn 2- and 6-unit records");
+      size_state = sizes_start;
+      group_pattern = GROUPS_DRAWN;
+      measured_phase("flush_short", $sformatf("FLUSH_TIMEOUT %0d, warm, %s", values[v], weights_text(mixed)),
+                     weights_mean_bytes(mixed), 400, 6000, mixed_rate[v], records, over);
+      if (over != 0) begin
+        failed = {failed, failed == "" ? "" : "; ", $sformatf("drawn %s (%0.2f bytes) on warm contexts with FLUSH_TIMEOUT %0d, %0d of %0d, the worst %0d",
+                                                              weights_text(mixed), weights_mean_bytes(mixed), values[v], over, records,
+                                                              phase_worst_latency)};
+      end
+    end
+    size_state = 0;
+    slow = "";
+    for (int v = 0; v < 2; v++) begin
+      if (mixed_rate[v] < mixed_rate[2] - tolerance) begin
+        slow = {slow, slow == "" ? "" : ", ", $sformatf("%0.4f at %0d", mixed_rate[v], values[v])};
+      end
+    end
+    if (slow != "") begin
+      fail($sformatf("flush short: drawn %s (%0.2f bytes) from four ports to four lanes on warm contexts, the same sizes at every value, sustained fewer descriptors per cycle with a short FLUSH_TIMEOUT than %0.4f at 5 less %0.2f: %s",
+                     weights_text(mixed), weights_mean_bytes(mixed), mixed_rate[2], tolerance, slow));
+    end
+
+    cfg_write(ADDRESS_FLUSH_TIMEOUT, 5);
+    cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'd5, "FLUSH_TIMEOUT restored");
+
     if (failed != "") begin
-      fail($sformatf("flush short: full headers offered at four per cycle took more than %0d cycles from acceptance to the transfer of their last unit: %s",
+      fail($sformatf("flush short: records offered at four per cycle took more than %0d cycles from acceptance to the transfer of their last unit: %s",
                      LATENCY_TARGET, failed));
     end
     finish_run();
@@ -4342,13 +4433,20 @@ module hcp_tb;
   // Drawn record sizes at four lanes in every cycle and egress always ready. First 3- and 4-unit records at
   // 15 bytes, held to 3.999 per cycle over 6,000 cycles after 400: the egress has close to a unit per cycle
   // left after records, link headers and frame ends, so only the window's edges may cost descriptors, six
-  // at most. Then 4-unit records from an idle block for comparison, and 2,000 cycles of 2- to 5-unit records
-  // at 14 bytes followed at once by 4-unit records, held from the switch plus 400 cycles to 3.9375 per
-  // cycle, the rate that the specification's Throughput section gives for exactly 16-byte records.
+  // at most. Then 4-unit records from an idle block, and 2,000 cycles of 2- to 5-unit records at 14 bytes
+  // followed at once by 4-unit records, each held over 6,016 cycles after 400 (from the switch for the
+  // second) to 3.9375 per cycle, the rate that the specification's Throughput section gives for exactly
+  // 16-byte records. A frame then takes 64 word cycles, so the window holds 94 whole frames and a frame end
+  // more or less at its edges cannot move the rate, as it could in 6,000 cycles (93.75 frames). Last, 3-unit
+  // records with probability 1/8, else 4 units, at 15.5 bytes, held to 3.999 per cycle over 6,000 cycles
+  // after 400 like the 15-byte records: a frame closes before a vector of at most 16 units that would take it
+  // past 1,024, so its 64 word cycles carry at least 1,007 units of records, nearly 65 cycles of the offered
+  // 15.5 units, and again only the window's edges may cost descriptors.
   task automatic test_size_return();
     int steady [5] = '{0, 4, 12, 0, 0};
     int smaller [5] = '{4, 4, 4, 4, 0};
     int exact [5] = '{0, 0, 16, 0, 0};
+    int nearer [5] = '{0, 2, 14, 0, 0};
     real rate;
     real idle_rate;
     longint records;
@@ -4368,7 +4466,11 @@ module hcp_tb;
 
     // idle 4-unit records
     set_size_weights(exact);
-    measured_phase("size_return", {weights_text(exact), " from an idle block"}, 16.0, 400, 6000, idle_rate, records, over);
+    measured_phase("size_return", {weights_text(exact), " from an idle block"}, 16.0, 400, 6016, idle_rate, records, over);
+    if (idle_rate < 3.9375) begin
+      fail($sformatf("size return: four ports to four lanes with 4-unit records (16.00 bytes) from an idle block sustained %0.4f descriptors per cycle from 400 cycles after the start against 3.9375",
+                     idle_rate));
+    end
 
     // 4-unit records after smaller ones
     set_size_weights(smaller);
@@ -4376,10 +4478,55 @@ module hcp_tb;
     wait_cycles(2000);
     set_size_weights(exact);
     measured_phase("size_return", $sformatf("%s for 2000 cycles, then %s", weights_text(smaller), weights_text(exact)), 16.0, 400,
-                   6000, rate, records, over);
+                   6016, rate, records, over);
     if (rate < 3.9375) begin
       fail($sformatf("size return: 4-unit records after 2000 cycles of drawn %s (%0.2f bytes) sustained %0.4f descriptors per cycle from 400 cycles after the switch against 3.9375, and %0.4f from an idle block",
                      weights_text(smaller), weights_mean_bytes(smaller), rate, idle_rate));
+    end
+
+    // steady 15.5 bytes
+    set_size_weights(nearer);
+    measured_phase("size_return", weights_text(nearer), weights_mean_bytes(nearer), 400, 6000, rate, records, over);
+    if (rate < 3.999) begin
+      fail($sformatf("size return: four ports to four lanes with drawn %s (%0.2f bytes) sustained %0.4f descriptors per cycle against 3.999",
+                     weights_text(nearer), weights_mean_bytes(nearer), rate));
+    end
+    finish_run();
+  endtask
+
+  // Warm contexts and 6-unit records from four ports to four lanes, and in each cycle in which every port is
+  // free the four offer together or, with probability 1/5, none offers. Every record is held to 16 cycles
+  // at every FLUSH_TIMEOUT value.
+  task automatic test_close_pause();
+    int six [5] = '{0, 0, 0, 0, 16};
+    real rate;
+    longint records;
+    longint over;
+    string late;
+
+    first_reset();
+    warm_every_destination();
+    set_size_weights(six);
+    late = "";
+    for (int value = 1; value <= 5; value++) begin
+      cfg_write(ADDRESS_FLUSH_TIMEOUT, 32'(value));
+      cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'(value), "FLUSH_TIMEOUT before the 6-unit records with pauses");
+      group_pattern = GROUPS_DRAWN;
+      group_pause_percent = 20;
+      measured_phase("close_pause", $sformatf("FLUSH_TIMEOUT %0d, warm, %s, no offer in 1 of 5 free cycles", value, weights_text(six)),
+                     24.0, 400, 4000, rate, records, over);
+      group_pause_percent = 0;
+      if (over != 0) begin
+        late = {late, late == "" ? "" : "; ", $sformatf("FLUSH_TIMEOUT %0d, %0d of %0d, the worst %0d", value, over, records,
+                                                      phase_worst_latency)};
+      end
+    end
+
+    cfg_write(ADDRESS_FLUSH_TIMEOUT, 5);
+    cfg_expect(ADDRESS_FLUSH_TIMEOUT, 32'd5, "FLUSH_TIMEOUT restored");
+    if (late != "") begin
+      fail($sformatf("close pause: 6-unit records with pauses in the offer took more than %0d cycles from acceptance to the transfer of their last unit: %s",
+                     LATENCY_TARGET, late));
     end
     finish_run();
   endtask
@@ -4472,6 +4619,7 @@ module hcp_tb;
     record_logging = 0;
     size_weights = '{0, 0, 16, 0, 0};
     size_weight_total = 16;
+    size_state = 0;
     run_groups = '{4, 4};
     run_units = '{5, 2};
     drawn_full_address = -1;
@@ -4607,6 +4755,7 @@ module hcp_tb;
           "flush_short": test_flush_short();
           "size_runs": test_size_runs();
           "size_return": test_size_return();
+          "close_pause": test_close_pause();
           default: fatal($sformatf("unknown test %s", run_tests[t]));
         endcase
       end
