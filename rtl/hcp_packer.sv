@@ -12,6 +12,7 @@ module hcp_packer (
   input  logic [3:0]   vector_record_valid,
   input  logic [19:0]  vector_record_end,
   input  logic [19:0]  vector_suffix_age,
+  input  logic         records_pending,
 
   input  logic [2:0]   queue_words,
 
@@ -56,6 +57,7 @@ module hcp_packer (
   logic              lead;
   logic              old_kept;
   logic              single_word;
+  logic              timer_flush;
   logic              flush;
 
   logic [39:0][31:0] append_moved;
@@ -156,10 +158,14 @@ module hcp_packer (
   // The next tail is sent now, with tlast, when its timer or its oldest record is due in the next cycle.
   // Only a tail that leaves alone is sent, so at most two words leave in a cycle and the tail of the last
   // vector that rec_ready admitted never reaches the word queue before the next cycle.
+  // The timer waits while an accepted descriptor's record is still on its way. Under load every hold of
+  // the ports leaves cycles without a vector, and a short timer would close the frame there with a partly
+  // filled word, whose unused units and the next link header reach the admission count only as it leaves.
   assign old_kept = tail_busy & !new_frame;
   assign single_word = !lead & (!vector_valid | stream_words == 2'd0);
+  assign timer_flush = (old_kept ? timer_due : flush_timeout <= 3'd1) & !records_pending;
   assign flush = (tail_busy | vector_valid) & single_word
-               & ((old_kept ? timer_due : flush_timeout <= 3'd1) | (vector_valid & vector_due) | (old_kept & old_due));
+               & (timer_flush | (vector_valid & vector_due) | (old_kept & old_due));
 
   // rotate register
   assign word0_load = lead | flush | (vector_valid & stream_words != 2'd0);

@@ -32,6 +32,7 @@ module hcp_steer #(
   input  logic [3:0]        taken_clear,
   input  logic [4:0]        waste_units,
   input  logic              frame_ending,
+  output logic              records_pending,
   input  logic              fifo_busy,
   input  logic              egr_tready
 );
@@ -81,6 +82,11 @@ module hcp_steer #(
   logic [SIZE_HISTORY-1:0][2:0]     history_next;
   logic [2:0]                       smallest_next;
   logic [2:0]                       smallest_size;
+  logic [2:0]                       known_largest;
+  logic [SIZE_HISTORY-1:0][2:0]     largest_history;
+  logic [SIZE_HISTORY-1:0][2:0]     largest_history_next;
+  logic [2:0]                       largest_next;
+  logic [2:0]                       largest_size;
   logic [QUEUE_WIDTH-1:0]           known_next;
   logic [4:0]                       count_kept;
   logic [2:0]                       drains_kept;
@@ -106,6 +112,8 @@ module hcp_steer #(
   logic [4:0]                       next_wait_age;
   logic [4:0]                       wait_age;
   logic signed [QUEUE_WIDTH:0]      wait_charge;
+  logic [6:0]                       flight_count;
+  logic [6:0]                       flight_next;
 
   // acceptance stamp
   always_ff @(posedge clk) begin
@@ -349,11 +357,15 @@ module hcp_steer #(
   always_comb begin
     known_units = '0;
     known_smallest = 3'd7;
+    known_largest = 3'd0;
     for (int k = 0; k < 4; k++) begin
       if (known[k]) begin
         known_units = known_units + 5'(taken_units[3 * k +: 3]);
         if (taken_units[3 * k +: 3] < known_smallest) begin
           known_smallest = taken_units[3 * k +: 3];
+        end
+        if (taken_units[3 * k +: 3] > known_largest) begin
+          known_largest = taken_units[3 * k +: 3];
         end
       end
     end
@@ -365,6 +377,7 @@ module hcp_steer #(
 
   // a cycle without records leaves the history as it is
   assign history_next = |known ? {size_history[SIZE_HISTORY-2:0], known_smallest} : size_history;
+  assign largest_history_next = |known ? {largest_history[SIZE_HISTORY-2:0], known_largest} : largest_history;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,6 +387,7 @@ module hcp_steer #(
       recent_count <= '0;
       recent_drains <= '0;
       size_history <= '1;
+      largest_history <= '0;
     end else begin
       known_queue <= known_next;
       recent_accept <= {recent_accept[KNOWN_DELAY-2:0], accept};
@@ -381,6 +395,7 @@ module hcp_steer #(
       recent_count <= count_kept + 5'(accept[0]) + 5'(accept[1]) + 5'(accept[2]) + 5'(accept[3]);
       recent_drains <= drains_kept + 3'(egr_tready);
       size_history <= history_next;
+      largest_history <= largest_history_next;
     end
   end
 
@@ -413,6 +428,27 @@ module hcp_steer #(
     end
   end
 
+  // 6 units while no record is known since reset
+  always_comb begin
+    largest_next = 3'd0;
+    for (int h = 0; h < SIZE_HISTORY; h++) begin
+      if (largest_history_next[h] > largest_next) begin
+        largest_next = largest_history_next[h];
+      end
+    end
+    if (largest_next > 3'(ITEM_UNITS) || largest_next < 3'd2) begin
+      largest_next = 3'(ITEM_UNITS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      largest_size <= 3'(ITEM_UNITS);
+    end else begin
+      largest_size <= largest_next;
+    end
+  end
+
   assign floor_units = 8'(smallest_size) * 8'(recent_count);
   assign floor_base = (QUEUE_WIDTH + 1)'(known_queue) + (QUEUE_WIDTH + 1)'(floor_units)
                     - (QUEUE_WIDTH + 1)'({recent_drains, 4'b0});
@@ -422,16 +458,21 @@ module hcp_steer #(
   // frame is near its end, the floor's bound also leaves room for the unused units and the link header
   // of a close on its size, which reach both sums only as the last word leaves. The queue keeps its
   // bound there: it counts the records in flight at 6 units, and a bound lowered for it held the
-  // bursts of 24- and 8-byte records in the merge test below four per cycle.
+  // bursts of 24- and 8-byte records in the merge test below four per cycle. The floor counts each open
+  // port at the largest size of the last five cycles of known records rather than at 6 units. With 4-unit
+  // records F equals K, and ports counted at 6 units were closed at every frame end while K was 0.
   for (genvar k = 0; k < 5; k++) begin : g_queue_sum
     localparam logic signed [QUEUE_WIDTH:0] OVER_BOUND = (QUEUE_WIDTH + 1)'(ADMIT_LIMIT - ITEM_UNITS * k);
     localparam logic signed [QUEUE_WIDTH:0] FIFO_BOUND = (QUEUE_WIDTH + 1)'(ADMIT_LIMIT - FIFO_UNITS - ITEM_UNITS * k);
+    localparam logic signed [QUEUE_WIDTH:0] FLOOR_OVER_BOUND = (QUEUE_WIDTH + 1)'(ADMIT_LIMIT);
+    localparam logic signed [QUEUE_WIDTH:0] FLOOR_FIFO_BOUND = (QUEUE_WIDTH + 1)'(ADMIT_LIMIT - FIFO_UNITS);
 
     logic signed [QUEUE_WIDTH:0] bound;
     logic signed [QUEUE_WIDTH:0] floor_bound;
 
     assign bound = fifo_busy ? FIFO_BOUND : OVER_BOUND;
-    assign floor_bound = bound - (frame_ending ? (QUEUE_WIDTH + 1)'(FRAME_END_UNITS) : '0);
+    assign floor_bound = (fifo_busy ? FLOOR_FIFO_BOUND : FLOOR_OVER_BOUND) - (QUEUE_WIDTH + 1)'(8'(largest_size) * 8'(k))
+                       - (frame_ending ? (QUEUE_WIDTH + 1)'(FRAME_END_UNITS) : '0);
     assign queue_sum[k] = queue_base + (QUEUE_WIDTH + 1)'(ITEM_UNITS * k);
     assign queue_next[k] = queue_sum[k][QUEUE_WIDTH] ? '0 : queue_sum[k][QUEUE_WIDTH-1:0];
     assign queue_over[k] = queue_base + wait_charge > bound | floor_base + wait_charge > floor_bound;
@@ -469,6 +510,25 @@ module hcp_steer #(
       virtual_queue <= queue_selected;
     end
   end
+
+  // descriptors whose records have not reached the packer, for its flush timer
+  // A record leaves the count as it enters the merge input register, a cycle before its vector reaches
+  // the packer. Clear records are not counted.
+  assign flight_next = flight_count + 7'(accept[0]) + 7'(accept[1]) + 7'(accept[2]) + 7'(accept[3])
+                     - 7'(known[0]) - 7'(known[1]) - 7'(known[2]) - 7'(known[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_count <= '0;
+      records_pending <= 1'b0;
+    end else begin
+      flight_count <= flight_next;
+      records_pending <= flight_next != 7'd0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checking)
+                   7'(known[0]) + 7'(known[1]) + 7'(known[2]) + 7'(known[3]) <= flight_count);
 
   // The lanes leave reset a few cycles after the top, so the ports stay closed until every lane's ready
   // has been seen. A descriptor accepted earlier would wait for its lane on top of its ingress wait.

@@ -102,6 +102,7 @@ module hcp_top (
   logic              out_ready;
   logic [4:0]        waste_units;
   logic              frame_ending;
+  logic              records_pending;
 
   // reset synchronizers
   hcp_sync u_core_reset_sync (
@@ -242,6 +243,7 @@ module hcp_top (
     .taken_clear    (taken_clear),
     .waste_units    (waste_units),
     .frame_ending   (frame_ending),
+    .records_pending (records_pending),
     .fifo_busy      (fifo_busy),
     .egr_tready     (egr_tready)
   );
@@ -374,6 +376,7 @@ module hcp_top (
     .vector_record_valid (vector_record_valid),
     .vector_record_end   (vector_record_end),
     .vector_suffix_age   (vector_suffix_age),
+    .records_pending     (records_pending),
     .queue_words         (queue_words),
     .word0_valid         (word0_valid),
     .word0_data          (word0_data),
