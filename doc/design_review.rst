@@ -314,15 +314,15 @@ the RTL, by working legal traffic through them and running the cases in a copy o
      - Full headers at four per cycle: a frame closed on its size can start a mode in which the age rule
        flushes the tail of every second vector, with records at 17 and 18 cycles until the traffic
        changes. It is present without the floor as well.
-     - None yet. Counting the unused units and link header of a held tail in both sums is a direction.
-       Listed in the specification.
-     - Open.
+     - None yet. Listed in the specification.
+     - Open. Bench test ``close_pause`` runs it, with pauses in the offer, and fails.
    * - A3
      - serious
      - ``FLUSH_TIMEOUT`` at 1 or 2: full headers from an idle block take up to 17 cycles (59 of 512
        records). Present without the floor as well (355 records).
-     - None yet. Listed in the specification.
-     - Open. Bench test ``flush_short`` runs it, with 6-unit records on warm contexts as well, and fails.
+     - The flush timer waits while a record is on its way to the packer (specification, Flush).
+     - Bench test ``flush_short``, with 6-unit, 4-unit and drawn records on warm contexts as well, which
+       fails before the change (17 cycles) and passes after it (15).
    * - A4
      - minor
      - The specification said that F equals V for full headers from an idle block; in the first seven

@@ -275,8 +275,8 @@ or the block accepts fewer than four descriptors per cycle, with the figures of 
   contexts) takes more than 16 cycles, and the block then accepts fewer descriptors per cycle than
   6-unit records allow. A chip that issues ``CONTEXT_CLEAR`` of all destinations under full load should
   expect this.
-- Record sizes drawn at random, some fixed groups of sizes, and ``FLUSH_TIMEOUT`` at 1 or 2 are further
-  open cases there.
+- Record sizes drawn at random, some fixed groups of sizes, and full headers under load with pauses
+  in the offer are further open cases there.
 - At exactly 16-byte records the block does not sustain four descriptors per cycle (specification,
   Throughput).
 - Setup, hold and clock skew of the latest build are in the README's status.

@@ -256,12 +256,16 @@ The packer flushes the tail at the end of cycle t when either holds:
   number of words by which the word queue and the rotate register together exceed two. Flushed then, its
   word reaches the pins by cycle 16 of that record while egress is ready. The word in the egress register
   does not count, because it leaves in the same cycle while egress is ready.
-- The flush timer has reached ``FLUSH_TIMEOUT`` cycles. The timer starts at 1 in the cycle after the tail
-  receives its first unit and is cleared whenever the tail is sent.
+- The flush timer has reached ``FLUSH_TIMEOUT`` cycles, and the record of every descriptor accepted
+  before cycle t has reached the packer. The timer starts at 1 in the cycle after the tail receives its
+  first unit and is cleared whenever the tail is sent.
 
 ``FLUSH_TIMEOUT`` is 1 to 5 cycles, 5 after reset. The value in use in a cycle applies in that cycle, and
-the timer has expired when it is at or above that value. The age rule bounds latency, so the timer is only an
-upper limit on how long a lightly loaded link holds a record.
+the timer has expired when it is at or above that value. The timer waits while a record is on its way,
+because under load every hold of the ports leaves cycles without a vector, and a flush there would close
+the frame with a partly filled word whose unused units reach the admission limit late (see Frame ends).
+Under a steady stream the tail therefore waits until it fills or the age rule sends it. The age rule
+bounds latency, so the timer is only an upper limit on how long a lightly loaded link holds a record.
 
 Whether a vector that reaches the packer in the cycle in which the tail is flushed joins that word or
 starts the next frame is free.
@@ -343,8 +347,11 @@ own acceptance stamp, and the wait charge is 16 units for each of these cycles. 
 granted in the cycle still counts. Leaving it out would put the arbitration in front of the admission
 sum, a path of about 1.2 ns at the slow corner after placement, and counting it only holds the ports
 sooner, so every bound derived below still holds. The ports are also held when F plus the wait charge
-exceeds the floor's bound, with the descriptors of the cycle counted at 6 units, as for V. The bound is ``ADMIT_LIMIT`` (56 units), and 24 units while the SRAM FIFO of
-the frame buffer holds a word. The floor's bound is the same, less 17 units while the frame being filled
+exceeds the floor's bound. There the descriptors of the cycle are counted at the largest size among the
+data records of the last five cycles in which the merge input register held data records (6 units
+while it has held none since reset). Counted at 6 units, records of exactly 4 units, for which F equals
+K, would close the ports at every frame end while K is 0. The bound is ``ADMIT_LIMIT`` (56 units), and
+24 units while the SRAM FIFO of the frame buffer holds a word. The floor's bound is the same, less 17 units while the frame being filled
 has fewer than 240 units of room (see Frame ends below). While egress is stalled the limit is off, so
 the buffers absorb the stall, and ingress then waits until V and F have drained to their bounds.
 
@@ -373,11 +380,16 @@ packer, after the descriptors that they delay were accepted. The records that ca
 descriptor accepted now are those of the last eight cycles of acceptances and the merge stages, at
 most 240 units, so ``hcp_packer`` reports a frame with less room than that and a tail that holds units,
 and the floor's bound is then 17 units lower. With full headers from an idle block, F equals V from the
-eighth cycle of the burst, when their sizes are known, and with ``FLUSH_TIMEOUT`` at 3 to 5 the lower
-bound keeps every record within 16 cycles (see Open cases for 1 and 2). In the first seven cycles F
-counts them at 2 units, and V alone holds the ports. V keeps its bound at a frame's end: it counts the
+eighth cycle of the burst, when their sizes are known, and the lower bound keeps every record within 16
+cycles at every ``FLUSH_TIMEOUT`` value. In the first seven cycles F counts them at 2 units, and V alone
+holds the ports. V keeps its bound at a frame's end: it counts the
 records in flight at 6 units, and a bound lowered for V as well would hold the bench's bursts of
 24-byte and 8-byte records to 3.92 descriptors per cycle.
+
+A flush closes the frame in the same way, and its unused units and the next link header also reach V and
+K late. The flush timer therefore waits while a record is on its way (see Flush), so that a hold of the
+ports under load does not close the frame. The age rule still closes frames under load, and the bound
+has no allowance for it (see Open cases).
 
 A descriptor can also wait in its ingress entry behind older descriptors for its lane, for at most four
 cycles (see Context clears). Descriptors accepted for other lanes while it waits reach the egress ahead
@@ -397,9 +409,9 @@ Open cases
 
 The sizes of the records in flight are unknown for seven cycles after acceptance, so V and F estimate
 them. In the legal traffic below the estimate is wrong, and records take more than 16 cycles or the
-ports are held below four per cycle. Each case has four ports offering to four lanes in every cycle with
-``egr_tready`` high. The figures are from the bench of 9f23e48 with seed 21, except those of ``burst``,
-which runs eight seeds.
+ports are held below four per cycle. Each case has four ports offering to four lanes with ``egr_tready``
+high. The figures are from the bench of 66a4b5d with seed 21, except those of ``burst``, which runs
+eight seeds.
 
 .. list-table::
    :header-rows: 1
@@ -422,30 +434,21 @@ which runs eight seeds.
      - up to 17 cycles, 20 of 93,120 records over 16; 3.822 descriptors per cycle
    * - drawn sizes at 16 bytes, 3 or 5 units, or 2 to 6 units
      - ``size_mix``
-     - 3.911 and 3.859 descriptors per cycle
+     - 3.904 and 3.859 descriptors per cycle
    * - six cycles of 6-unit records, then six of 2-unit records (16 bytes)
      - ``size_latency``
-     - up to 18 cycles, 508 of 10,432 records over 16; 3.063 descriptors per cycle
-   * - full headers with ``FLUSH_TIMEOUT`` 1 or 2, from an idle block or on warm contexts
-     - ``flush_short``
-     - 17 cycles for 59 of 512 records from an idle block, and for 748 (value 1) and 747 (value 2) of
-       6,016 on warm contexts, where value 5 keeps every record within 15 cycles
-   * - full headers after a frame closes on its size
-     - none
-     - 17 or 18 cycles while the traffic lasts, found by working the pattern through the design
+     - up to 18 cycles, 256 of 10,628 records over 16; 3.124 descriptors per cycle
+   * - full headers on warm contexts where in each cycle the four ports offer together or, with
+       probability 1/5, none offers, and full headers after a frame closes on its size
+     - ``close_pause``
+     - up to 18 cycles at ``FLUSH_TIMEOUT`` 2 (363 of 10,896 records over 16) and 5 (518 of 10,788),
+       within 16 at 1, 3 and 4; run alone on eight other seeds, up to 18 cycles at every value
    * - drawn sizes, 2 or 6 units (15 bytes)
      - ``size_mix``
      - 3.943 descriptors per cycle
    * - five or six cycles of 6-unit records, then six or eight of 2-unit records (14.15 to 15.27 bytes)
      - ``size_runs``
      - 3.359 to 3.668 descriptors per cycle
-   * - drawn sizes, 3 units with probability 1/4, else 4 units (15 bytes)
-     - ``size_return``
-     - 3.997 descriptors per cycle
-   * - exactly 4 units (16 bytes), from an idle block or after 2,000 cycles at 14 bytes
-     - ``size_return``
-     - 3.877 descriptors per cycle, against 3.938 for 16 units in every cycle in records of mixed sizes
-       (see Throughput)
 
 Records larger than estimated cause the first six rows. V counts each descriptor at 6 units and refunds
 the difference when its record reaches the merge input register. While V sits at its floor of 0 those
@@ -456,24 +459,20 @@ from record to record, neither follows the backlog, which grows past the 80 unit
 mean of 16 bytes the egress is the bottleneck and V stays above 0, so it counts the records in flight at
 6 units and holds the ports early, while F counts them at 2 units.
 
-Units that reach V and K late cause the next two rows. A partly filled word that is flushed, by the
-timer or by the age rule, and a frame end add unused units and a link header, which reach V and K only
-when the word leaves the packer, after the descriptors that they delay were accepted. The floor's bound
-is 17 units lower only while the frame has less than 240 units of room. With ``FLUSH_TIMEOUT`` at 1 or
-2 every gap in acceptance flushes a word, and with full headers after a frame closes on its size the age
-rule flushes the tail of every second vector, so the word queue stays at five or six words.
+Units that reach V and K late cause the next row. A partly filled word that the age rule flushes
+leaves up to 15 units unused and starts the next frame behind a link header, and these units reach V
+and K only when the word leaves the packer, after the descriptors that they delay were accepted. The
+floor's bound is 17 units lower only while the frame has less than 240 units of room. Once the word
+queue is long, the age rule flushes every tail that the next vector does not fill, so every pause in
+the offer closes a frame, and every close keeps the queue long.
 
-Holds without a backlog cause the last four rows. With drawn sizes, a few vectors of large records in
+Holds without a backlog cause the last two rows. With drawn sizes, a few vectors of large records in
 a row fill the word reservation of ``hcp_merge`` (see Merge and word queue) although the SRAM FIFO has
 room. ``rec_ready`` then falls for a cycle, about four times in 1,000 cycles for records of 2 and 6
 units at 15 bytes, the lanes lower their ready a cycle later, a descriptor waits, and the wait age closes
 every port. A word queue of eight entries with limits of 12 and 6 words removes these pauses, but its
 1,036 flops do not fit the top's 23 chains of 400 flops. After five or more cycles of 6-unit records, F
-counts the 2-unit records that follow at 6 units and closes the ports. After five cycles of 4-unit
-records F equals K, and F with the wait charge of 16 units that flowing traffic carries and the four
-open ports at 6 units then exceeds the floor's lowered bound while a frame ends, although K is 0. With
-records of exactly 4 units this closes the ports once or twice in each frame, and with records of 3 and
-4 units whenever five cycles in a row bring only 4-unit records near a frame's end.
+counts the 2-unit records that follow at 6 units and closes the ports.
 
 No admission rule removes these cases together. A rule that never lets a record pass 16 cycles must
 count every record of unknown size at 6 units, which at four per cycle adds 8 units for each of the
@@ -568,14 +567,13 @@ and its last word carries 2 units, so 252 records leave in 64 word cycles, 3.94 
 itself bounds this case at about 3.98 per cycle: a 64-word frame has 1,022 units behind its link header,
 which hold 255 records of 4 units. Closing a frame inside a vector would need a second rotation of the
 vector in the same cycle, which costs a second 768-bit shifter, so the packer is left as it is. At a
-mean of exactly 16 bytes the block therefore falls short of the requirement. Records of mixed sizes
-that fill 16 units in every cycle reach the 3.94, and records of exactly 4 units do not, because the
-floor of the admission limit closes the ports at frame ends. Below 16 bytes the block falls short with
-drawn sizes and with some fixed groups of sizes (see Admission limit, Open cases).
+mean of exactly 16 bytes the block therefore falls short of the requirement. Records of exactly 4 units
+and records of mixed sizes that fill 16 units in every cycle reach the 3.94. Below 16 bytes the block
+falls short with some drawn sizes and with some fixed groups of sizes (see Admission limit, Open cases).
 
-The bench measures these rates with egress always ready (bench of commit 9f23e48; the 16-unit cycles
-over 2,000 cycles of ``test=merge``, the others over 6,000 cycles after 400 of the same traffic, seed 21
-for the drawn mixes):
+The bench measures these rates with egress always ready (bench of commit 66a4b5d; the 16-unit cycles
+over 2,000 cycles of ``test=merge``, exactly 4 units over 6,016 cycles after 400, the others over 6,000
+cycles after 400 of the same traffic, seed 21 for the drawn mixes):
 
 .. list-table::
    :header-rows: 1
@@ -591,19 +589,22 @@ for the drawn mixes):
      - 3.943
    * - drawn, 2 to 6 units
      - 15 bytes
-     - 3.996
+     - 4.000
    * - drawn, 3 and 4 units
      - 15 bytes
-     - 3.997
+     - 4.000
+   * - drawn, 3 and 4 units
+     - 15.5 bytes
+     - 4.000
    * - 16 units in every cycle, mixed sizes
      - 16 bytes
      - 3.938
    * - exactly 4 units
      - 16 bytes
-     - 3.877
+     - 3.938
    * - drawn, 3 and 5 units
      - 16 bytes
-     - 3.911
+     - 3.904
    * - drawn, 2 to 6 units
      - 16 bytes
      - 3.859

@@ -393,8 +393,8 @@ modelled.
    exactly 4 units, 16 bytes        7       3.9375       3.9375       32
 
 The block learns a size seven cycles after acceptance (delay 7). There the safe rule carries the
-15-byte mixes at 3.64 to 3.97 descriptors per cycle, below the 3.944 to 3.997 that the block reaches by
-estimating. A size can be known no earlier than the end of lane stage 4, where the context read from
+15-byte mixes at 3.64 to 3.97 descriptors per cycle, below the 3.943 to 4.000 that the block reaches by
+estimating (bench of 66a4b5d). A size can be known no earlier than the end of lane stage 4, where the context read from
 the SRAM is first compared, and it then needs the lane's output register and a band register before
 the admission sum, which is delay 6: 3.86 to 3.99 per cycle. Taking 3.99 as four per cycle, as the
 bench does, the 2- and 6-unit mix needs a delay of 3 or less, 2 to 6 units a delay of 4 (5 per port),
@@ -435,3 +435,81 @@ model/admission_bound.tcl 60000 18`` and ``60000 20``:
 So a latency of 18 cycles lets a rule that never misses it carry every 15-byte mix at 3.99 or more
 with sizes as late as the block learns them, and 20 cycles at four per cycle. The 2- and 6-unit mix at
 16 bytes stays below the 3.938 of exactly 16-byte records at 18 cycles and passes it at 20.
+
+Flush timer and the floor's count of open ports
+===============================================
+
+Two causes of late records and held ports remained in the RTL of 43c86e3. Both show in the bench of
+cf2f19a, whose parts ``flush_short``, ``size_return`` and ``close_pause`` run them with seed 21.
+
+With ``FLUSH_TIMEOUT`` at 1 or 2 the timer expired in the first cycle without a vector, so every hold of
+the ports under load flushed a partly filled word. Its unused units and the next link header reach V
+and K only as the word leaves the packer, after the descriptors that they delay were accepted, so full
+headers reached 17 cycles and the held ports cut the rate. The timer's flush now also needs the record
+of every accepted descriptor to have reached the packer. ``hcp_steer`` counts the descriptors accepted
+and not yet in the merge input register and passes a registered flag (``records_pending``). A first
+form that waited only while the merge input register held records gave 2.40 per cycle for warm 6-unit
+records at 1 and 2 against 2.63 at 5.
+
+The floor's comparison counted each open port at 6 units. With records of exactly 4 units F equals K,
+and F plus the wait charge of 16 units and 24 units for four open ports passed the bound lowered at a
+frame's end (56 - 17 = 39 units) although K was 0, so the ports closed once or twice in each frame. The
+comparison now counts each open port at the largest size among the data records of the last five
+cycles that held records, 6 while none is known since reset. V and its bound keep 6 units. The bound
+comes from three registers, so it does not lengthen the path from the floor's sum to the ready flops.
+
+Bench of cf2f19a, seed 21, on the RTL of 43c86e3 and of 66a4b5d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - 43c86e3
+     - 66a4b5d
+   * - full headers from an idle block, ``FLUSH_TIMEOUT`` 1 and 2
+     - 59 of 512 at 17 cycles
+     - worst 15
+   * - warm 6-unit records, ``FLUSH_TIMEOUT`` 1 and 2 (5)
+     - 2.004 per cycle, 748 and 747 of 6,016 at 17 (2.627, worst 15)
+     - 2.627, worst 15 (2.627, worst 15)
+   * - warm 4-unit records, ``FLUSH_TIMEOUT`` 1 and 2
+     - 3.273
+     - 3.938
+   * - drawn 2 and 6 units at 15 bytes, ``FLUSH_TIMEOUT`` 1, 2 (5)
+     - 3.802, 3.945 (3.959)
+     - 3.967, 3.967 (3.967)
+   * - exactly 4 units, from an idle block and after 14-byte records
+     - 3.878 and 3.876
+     - 3.938 and 3.938
+   * - drawn 3 and 4 units at 15 and 15.5 bytes
+     - 3.997 and 3.975
+     - 4.000 and 4.000
+   * - drawn 3 and 5 units at 16 bytes
+     - 3.911
+     - 3.904
+   * - six cycles of 6-unit records, then six of 2-unit records
+     - 508 of 10,432 at 18, 3.063 per cycle
+     - 256 of 10,628 at 18, 3.124 per cycle
+   * - warm 6-unit records with no offer in one of five cycles, ``FLUSH_TIMEOUT`` 1 to 5
+     - 17 or 18 cycles at every value (2, 296, 38, 447 and 3 records)
+     - 18 cycles at 2 and 5 (363 and 518 records)
+
+Every other bench run reads as before, ``burst`` with the same records over 16 on its eight seeds.
+
+The last row is the pause case of the specification's Open cases, and it stays open. There the age rule
+flushes the tail whenever the word queue is long and no vector fills it, and the bound has no room for
+those closes. Three forms of such room were tried on the bench alone and not taken:
+
+- The floor's bound 17 units lower while a cycle without any acceptance is among the last ten (twelve
+  and fourteen cycles gave the same ``close_pause`` figures on seed 21): at most 7 records at 17 cycles
+  in each phase of ``close_pause`` run alone on eight seeds, but 2.36 to 2.41 per cycle there against
+  2.40 to 2.53, and a record
+  of the drawn 2- and 6-unit mix at 15 bytes at 17 cycles on seed 3, which meets 16 cycles without it.
+- The same 17 units added to the frame end's 17: ``close_pause`` within 16 cycles on seed 21, but 4-unit
+  records after 14-byte traffic at 3.908 per cycle and the 15-byte mix at 3.937 against 3.967.
+- 17 units for each cycle without acceptance among the last ten and for the frame end, up to two or
+  three in all: ``close_pause`` within 16 cycles, but warm 6-unit records at 2.40 and 2.00 per cycle,
+  4-unit records at 3.908 with up to two, and the 15-byte mix at 18 and 20 cycles.
+
+Holding the ports creates more cycles without a vector, so each allowance also made closes of its own.
+

@@ -798,6 +798,7 @@ Records of the runs that decided something:
 - Admission on an exact count of the records in flight (``admission.rst``, bench only).
 - Threshold swaps after the top's route ECO (``top_vt_eco.rst``, ``top-r11``).
 - The most a safe admission rule can carry, by size mix and size delay (``admission.rst``, model only).
+- The flush timer under load and the floor's count of open ports (``admission.rst``, bench only).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the
