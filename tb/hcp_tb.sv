@@ -4227,6 +4227,18 @@ module hcp_tb;
     finish_run();
   endtask
 
+  // rates at the first two values below the rate at the third less the tolerance
+  function automatic string short_rates(real rates [3], int values [3], real tolerance);
+    string text;
+    text = "";
+    for (int v = 0; v < 2; v++) begin
+      if (rates[v] < rates[2] - tolerance) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%0.4f at %0d", rates[v], values[v])};
+      end
+    end
+    return text;
+  endfunction
+
   // FLUSH_TIMEOUT at 1 and 2 against 5, four ports offering to four lanes in every cycle, egress always
   // ready, every record held to 16 cycles. The timer is only an upper limit on how long a lightly loaded
   // link holds a record (Jamalpur-HCP specification, Flush), so under load a short one must neither make
@@ -4317,12 +4329,7 @@ module hcp_tb;
                                                               values[v], over, records, phase_worst_latency)};
       end
     end
-    slow = "";
-    for (int v = 0; v < 2; v++) begin
-      if (six_rate[v] < six_rate[2] - tolerance) begin
-        slow = {slow, slow == "" ? "" : ", ", $sformatf("%0.4f at %0d", six_rate[v], values[v])};
-      end
-    end
+    slow = short_rates(six_rate, values, tolerance);
     if (slow != "") begin
       fail($sformatf("flush short: 6-unit records from four ports to four lanes on warm contexts sustained fewer descriptors per cycle with a short FLUSH_TIMEOUT than %0.4f at 5 less %0.2f: %s",
                      six_rate[2], tolerance, slow));
@@ -4367,12 +4374,7 @@ module hcp_tb;
       end
     end
     size_state = 0;
-    slow = "";
-    for (int v = 0; v < 2; v++) begin
-      if (mixed_rate[v] < mixed_rate[2] - tolerance) begin
-        slow = {slow, slow == "" ? "" : ", ", $sformatf("%0.4f at %0d", mixed_rate[v], values[v])};
-      end
-    end
+    slow = short_rates(mixed_rate, values, tolerance);
     if (slow != "") begin
       fail($sformatf("flush short: drawn %s (%0.2f bytes) from four ports to four lanes on warm contexts, the same sizes at every value, sustained fewer descriptors per cycle with a short FLUSH_TIMEOUT than %0.4f at 5 less %0.2f: %s",
                      weights_text(mixed), weights_mean_bytes(mixed), mixed_rate[2], tolerance, slow));
