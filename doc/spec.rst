@@ -180,7 +180,7 @@ A frame ends with ``egr_tlast`` on its last word. A frame is closed in three cas
   units (4 KB). The vector then starts the next frame, so no record crosses a frame.
 - Flush. The tail of the frame (its last, partly filled word, or its last full word) is sent with
   ``tlast`` when the oldest record in it reaches its deadline (see Latency) or when the flush timer
-  expires.
+  expires while no record is on its way to the packer (see Flush).
 - Nothing else closes a frame.
 
 A word that is exactly full is held as the tail until another unit follows it in the same frame, or
