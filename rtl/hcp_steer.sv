@@ -60,7 +60,10 @@ module hcp_steer #(
   logic [7:0][7:0]                  older;
   logic [7:0]                       candidate;
   logic [3:0][7:0]                  select;
-  logic [3:0]                       lane_open;
+  // Kept as nets so that synthesis ends each lane's count at its own signal. Merged into one cone,
+  // the four lanes' terms were mapped as a chain of four OR4 gates behind the descriptor pins, and the
+  // ready loop missed by 116 ps after global route.
+  (* keep *) logic [3:0]            lane_open;
   logic [3:0]                       clear_in;
   logic                             clear_all_in;
   logic [CLEAR_DELAY-1:0][3:0]      clear_stage;
