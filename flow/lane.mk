@@ -71,11 +71,19 @@ $(LANE_EARLY_VIEWS) &: $(LANE_BUILD)/5_1_grt.odb $(STAMPS)/lane-early-views.sha
 	  test -s $(LANE_EARLY)/hcp_lane_$$corner.latency || exit 1; \
 	done
 
-# metal fill, the ECO with extracted parasitics, final report with extraction, and GDS
+# metal fill and the ECO with extracted parasitics
 $(eval $(call content_stamp,lane-eco,flow/scripts/route_eco.tcl flow/scripts/htree_balance.tcl flow/scripts/gate_skew.tcl flow/scripts/hold_retune.tcl))
-$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/5_route.odb $(STAMPS)/lane-eco.sha
+$(LANE_BUILD)/6_1_eco.odb: $(LANE_BUILD)/5_route.odb $(STAMPS)/lane-eco.sha
 	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc
 	$(LANE_FLOW) DETAILED_ROUTE_END_ITERATION=$(LANE_ROUTE_ITERATIONS) RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp $(LANE_BUILD)/6_1_fill.odb $@
+
+# threshold swaps on the last misses, as in the top, then the final report with extraction and GDS
+LANE_VT_SETTINGS = VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 VT_SLVT_SHARE=0.30
+$(eval $(call content_stamp,lane-vt,flow/scripts/vt_eco.tcl flow/lane.mk))
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_1_eco.odb $(STAMPS)/lane-vt.sha
+	cp $(LANE_BUILD)/6_1_eco.odb $(LANE_BUILD)/6_1_fill.odb
+	$(LANE_FLOW) $(LANE_VT_SETTINGS) RUN_SCRIPT=flow/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=6_vt run
 	$(LANE_FLOW) do-6_final.sdc do-6_report
 	$(LANE_FLOW) do-gds
 
