@@ -103,3 +103,43 @@ the latest registers, and the clock report passes.
 
 The two remaining misses were not repaired: the ECO's one round estimated them at -6.3 and -3.3 ps after
 the reroute, and a second round on the routed database was not run.
+
+Ready loop mapping at 66a4b5d
+=============================
+
+The top built from synthesis at 66a4b5d (run ``top-r12``) missed setup on the ready loop by 105 ps
+after the tree stage and by 116 ps in the repair after global route, which did not move it in over a
+thousand passes:
+
+::
+
+   Startpoint: desc3_valid (input port clocked by clk)
+   Endpoint: u_ingress1/ready_q$_SDFF_PN0_
+     ... u_steer/_11558_/Y (OR4x1) u_steer/_11583_/Y (OR4x1) u_steer/_11637_/Y (OR4x1)
+     u_steer/_11649_/Y (OR4x1) ... u_steer/_11715_/Y (AO31x2, admit)
+                               -105.4   slack (VIOLATED)
+
+The RTL of 66a4b5d leaves the lane counts unchanged, but ABC had merged the four lanes' open terms and
+the AND in front of ``admit`` into one cone and mapped it as a chain of four OR4 gates behind the
+descriptor pins. ABC times every path against the whole period, so it does not see that the
+descriptor pins arrive 400 ps late. The four ``lane_open`` nets are now kept (32b75ad), so each lane's
+term is mapped on its own. The build was stopped, and the synthesized netlists were timed alone with
+the slow libraries, no wires and 400 ps of input delay on the descriptor pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - latest arrival at a ready flop
+   * - 53b1aba (``top-r10``)
+     - 891.6 ps
+   * - 66a4b5d (``top-r12``)
+     - 936.3 ps
+   * - 32b75ad, ``lane_open`` kept (``top-r13``)
+     - 876.9 ps
+
+``top-r13`` reached -46.1 ps after its tree stage, from ``u_merge/vector_valid`` to the enable of a
+word clock gate in ``hcp_packer``, and -33.9 ps on the ready loop after the repair at global route,
+against -4.8 ps in ``top-r10``. It was stopped in its detailed route, which could not finish with the
+route ECO, the threshold swaps and sign-off in the session, so the ready loop after them is not known.
+

@@ -720,6 +720,33 @@ f8e75a7; the rows ``lane-v`` and ``top-v`` are older runs.
      - 0 (global)
      - DRC, LVS and the routing check pass
      - four cells swapped to another threshold flavour, no wire changed; skew across both levels 82.7 ps at SS and 62.5 ps at FF; flat setup +5.9 ps, hold +15.2 ps (SS) and +3.0 ps (FF); every lane budget holds in all four copies at both corners
+   * - ``lane-r10``
+     - 43c86e3 from a clean build folder (lane sources those of c219689) to the route ECO, then the threshold-swap stage of f491f2e on its ECO database; 8 threads
+     - GDS, full sign-off (runs/signoff_lane_r10.txt): OPEN on the bench rows alone
+     - +7.0 ps before and after the swaps (flow); +3.5 ps at sign-off (SS)
+     - 0 ps at sign-off
+     - -2.4 ps at sign-off before the swaps (FF), 9 endpoints; -0.5 ps before and +3.0 ps after them (flow); +1.1 ps at sign-off (FF)
+     - 0 (global)
+     - DRC, LVS and the routing check pass
+     - 22 swaps on 17 input buffers, SLVT 21.5% (runs/top_vt_eco.rst)
+   * - ``top-r12``
+     - 66a4b5d from synthesis (flush timer waits for records on their way, open ports counted at the recent largest size), on the views of ``lane-r10`` before its swaps, 12 threads
+     - stopped in the repair after global route (runs/ready_loop.rst)
+     - -105.4 ps after the tree stage and -116.1 ps in the repair at global route, ready loop (``u_ingress1/ready_q``)
+     - not read
+     - +2.2 ps after the tree stage
+     - not read
+     - not routed
+     - ready loop mapped as a chain of four OR4 gates
+   * - ``top-r13``
+     - 32b75ad from synthesis (``lane_open`` kept), the stages up to the tree on the views of ``lane-r10`` before its swaps and global route on those after them, 12 threads
+     - stopped in the first pass of its detailed route (23,581 violations after the 0th), which could not finish with the route ECO and sign-off in the session (runs/ready_loop.rst)
+     - -46.1 ps after the tree stage (``u_merge/vector_valid`` to a word clock gate); -33.9 ps after the repair at global route (ready loop, 8 endpoints)
+     - -179.9 ps after the repair at global route
+     - +6.1 ps after the tree stage
+     - 0 (global)
+     - not finished
+     - not read
    * - ``top-p6``
      - 016ff8a (lane clock lead from the view before the tree, path delays to the lane scan input budget), the top from linking to global route on ``top-r5``'s netlist and lane views, 6 threads
      - global route and its repair (runs/top_lane_budget.rst)
@@ -799,6 +826,8 @@ Records of the runs that decided something:
 - Threshold swaps after the top's route ECO (``top_vt_eco.rst``, ``top-r11``).
 - The most a safe admission rule can carry, by size mix and size delay (``admission.rst``, model only).
 - The flush timer under load and the floor's count of open ports (``admission.rst``, bench only).
+- Threshold swaps in the lane (``top_vt_eco.rst``, ``lane-r10``).
+- The ready loop's mapping at 66a4b5d (``ready_loop.rst``, ``top-r12``, ``top-r13``).
 
 Worst placed paths. In the lane it runs from ``rec_ready`` through the record FIFO's read select
 (+4.1 ps, ``trial-lane-place``). In the top it runs from an ingress entry through the arbiter and the

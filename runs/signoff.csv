@@ -2,18 +2,18 @@ name,figure,value
 hcp_lane,bench_descriptors_per_cycle,4
 hcp_lane,bench_record_bytes_mean,15.259
 hcp_lane,bench_record_latency_cycles,16
-hcp_lane,cell_area_um2,1959.14
+hcp_lane,cell_area_um2,1958.36
 hcp_lane,core_area_um2,4829.48
 hcp_lane,die_area_um2,5152.57
 hcp_lane,excepted_endpoints,0
 hcp_lane,exceptions,2
-hcp_lane,hold_slack_ns,0.000372
+hcp_lane,hold_slack_ns,-0.002381
 hcp_lane,period_ns,1
-hcp_lane,power_mw,28.4986
-hcp_lane,setup_slack_ns,0.008254
+hcp_lane,power_mw,28.4201
+hcp_lane,setup_slack_ns,0.003506
 hcp_lane,synth_cells,11492
 hcp_lane,timed_endpoints,11544
-hcp_lane,wire_length_um,102530
+hcp_lane,wire_length_um,102497
 hcp_top,bench_descriptors_per_cycle,4
 hcp_top,bench_record_bytes_mean,15.259
 hcp_top,bench_record_latency_cycles,16

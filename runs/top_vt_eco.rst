@@ -102,3 +102,40 @@ netlist, in a folder of its own, passed 7 of 7 items in 139 s, and equivalence w
 netlist passes. The final netlist differs from ``top-r10``'s, whose full run passed ``rtl``, only in the
 four masters above. The cause inside the command was not found, and the item stands in signoff/pending
 under a row marked as the tool's. The full run was not repeated with that row.
+
+The same stage in the lane
+==========================
+
+The lane built again from a clean build folder at 43c86e3, from the sources of ``lane-r9``, missed hold
+at FF in sign-off by 2.4 ps on 9 inputs, where ``lane-r9`` read +0.4 ps:
+
+::
+
+   FAIL  slack        34 of 36 items passed, 116 s
+           fail hold/func/FF: -0.002381 ns (at least 0), desc_data[33] to u_lane_in/stage2_data[33]$_DFF_P_/D; 9 of 5554 endpoints miss
+
+The route ECO's own estimate had ended at -2.5 ps. The path runs from the pin through a hold buffer
+(``HB4xp67``, already R) and an input buffer (``BUFx2``, SL) to the input register. The lane flow now
+runs vt_eco.tcl after the route ECO with the top's margins (f491f2e), and on this build's ECO database
+it read -0.5 ps of hold before and +3.0 ps after 22 swaps on 17 input buffers (SL to L, or L to R),
+with setup at +7.0 ps before and after and the SLVT share at 21.5%. The result is ``lane-r10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``lane-r9``
+     - before the swaps
+     - ``lane-r10``
+   * - setup at SS (sign-off)
+     - +8.3 ps
+     - +3.5 ps
+     - +3.5 ps
+   * - hold at FF (sign-off)
+     - +0.4 ps
+     - -2.4 ps, 9 endpoints
+     - +1.1 ps
+
+The two builds of the same sources differ, although both ran at 8 threads; where they part was not
+traced.
+
