@@ -835,5 +835,5 @@ admission sum to the ``ready_q`` flops of the descriptor ports (-28.9 ps in ``tr
 path that the wait charge lengthened.
 
 Pictures: ``lane_placed.png`` and ``top_placed.png`` in this folder, from the two trial runs, and
-``lane_routed.png`` from ``lane-r8`` and ``top_routed.png`` from ``top-r11`` (drawn by
+``lane_routed.png`` from ``lane-r10`` and ``top_routed.png`` from ``top-r11`` (drawn by
 ``scripts/layout_picture.tcl`` at 0.125 and 0.25 um per pixel).

@@ -7,9 +7,9 @@ hcp_lane,core_area_um2,4829.48
 hcp_lane,die_area_um2,5152.57
 hcp_lane,excepted_endpoints,0
 hcp_lane,exceptions,2
-hcp_lane,hold_slack_ns,-0.002381
+hcp_lane,hold_slack_ns,0.001137
 hcp_lane,period_ns,1
-hcp_lane,power_mw,28.4201
+hcp_lane,power_mw,28.4197
 hcp_lane,setup_slack_ns,0.003506
 hcp_lane,synth_cells,11492
 hcp_lane,timed_endpoints,11544
