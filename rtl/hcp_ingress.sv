@@ -28,7 +28,8 @@ module hcp_ingress (
 
   logic       ready_q;
   logic [1:0] remaining;
-  logic       port_free;
+  // kept as a net, so that the admission, which arrives late, meets it in the last gate before ready_q
+  (* keep *) logic port_free;
 
   // the synchronized reset closes the port in its first cycle
   assign desc_ready = ready_q & rst_n;

@@ -60,9 +60,8 @@ module hcp_steer #(
   logic [7:0][7:0]                  older;
   logic [7:0]                       candidate;
   logic [3:0][7:0]                  select;
-  // Kept as nets so that synthesis ends each lane's count at its own signal. Merged into one cone,
-  // the four lanes' terms were mapped as a chain of four OR4 gates behind the descriptor pins, and the
-  // ready loop missed by 116 ps after global route.
+  // Kept as nets so that synthesis ends each lane's count at its own signal and does not merge the four
+  // lanes' terms into one chain behind the descriptor pins.
   (* keep *) logic [3:0]            lane_open;
   logic [3:0]                       clear_in;
   logic                             clear_all_in;
@@ -92,6 +91,8 @@ module hcp_steer #(
   logic [2:0]                       largest_size;
   logic [QUEUE_WIDTH-1:0]           known_next;
   logic [4:0]                       count_kept;
+  (* keep *) logic [4:0][4:0]       recent_sum;
+  logic [4:0]                       recent_next;
   logic [2:0]                       drains_kept;
   logic [7:0]                       floor_units;
   logic signed [QUEUE_WIDTH:0]      floor_base;
@@ -102,11 +103,14 @@ module hcp_steer #(
   logic [4:0][QUEUE_WIDTH:0]        queue_sum;
   logic [4:0][QUEUE_WIDTH-1:0]      queue_next;
   logic [4:0]                       queue_over;
-  logic [3:0]                       accepted;
+  // The acceptances arrive late. Their count, the prepared sums that it selects and the limit are kept
+  // as nets, so that synthesis ends the descriptor pins in a selection and does not fold the sums and
+  // the limit's comparisons back behind them.
+  (* keep *) logic [3:0]            accepted;
   logic [3:0]                       opened;
-  logic [4:0]                       accept_exact;
+  (* keep *) logic [4:0]            accept_exact;
   logic [QUEUE_WIDTH-1:0]           queue_selected;
-  logic                             limit;
+  (* keep *) logic                  limit;
   logic                             lanes_started;
   logic [7:0][4:0]                  entry_age;
   logic [3:0][4:0]                  pair_age;
@@ -116,6 +120,8 @@ module hcp_steer #(
   logic [4:0]                       wait_age;
   logic signed [QUEUE_WIDTH:0]      wait_charge;
   logic [6:0]                       flight_count;
+  logic [6:0]                       flight_base;
+  (* keep *) logic [4:0][6:0]       flight_sum;
   logic [6:0]                       flight_next;
 
   // acceptance stamp
@@ -191,8 +197,8 @@ module hcp_steer #(
 
   // context clears
   // The clear pulses come from the configuration unit at the east edge and feed the admission count, so
-  // they are registered where they enter. Unregistered, the path through the wire from hcp_cfg and the
-  // count to the ingress ready flops missed setup by 69 ps at the slow corner in top-r3.
+  // they are registered where they enter, and the wire from hcp_cfg is not on the path through the count
+  // to the ingress ready flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_in <= 4'b0000;
@@ -247,9 +253,10 @@ module hcp_steer #(
     logic [3:0] present;
     logic [3:0] present_fits;
     logic [3:0] arriving;
-    logic [3:0] arrivals;
-    logic       open_kept;
-    logic       open_granted;
+    // Kept as nets, with lane_open, so that synthesis builds each lane's count of arrivals and its room
+    // apart. The room comes from registers and the lane valid, and is ready before the late count.
+    (* keep *) logic [3:0] arrivals;
+    (* keep *) logic [3:0] allowed;
 
     always_comb begin
       present = 4'(clear_pending[lane]);
@@ -274,17 +281,16 @@ module hcp_steer #(
                        | (arriving[0] & arriving[2] & arriving[3]) | (arriving[1] & arriving[2] & arriving[3]);
     assign arrivals[3] = &arriving;
 
-    // at most one entry of a lane leaves per cycle
-    assign open_kept = present_fits[2]
-                     & (!arrivals[0] | present_fits[1])
-                     & (!arrivals[1] | present_fits[0])
-                     & !arrivals[2];
-    assign open_granted = present_fits[3]
-                        & (!arrivals[0] | present_fits[2])
-                        & (!arrivals[1] | present_fits[1])
-                        & (!arrivals[2] | present_fits[0])
-                        & !arrivals[3];
-    assign lane_open[lane] = lane_valid[lane] ? open_granted : open_kept;
+    // at most one entry of a lane leaves per cycle; allowed[j] is set when j more fit
+    assign allowed[0] = lane_valid[lane] ? present_fits[3] : present_fits[2];
+    assign allowed[1] = lane_valid[lane] ? present_fits[2] : present_fits[1];
+    assign allowed[2] = lane_valid[lane] ? present_fits[1] : present_fits[0];
+    assign allowed[3] = lane_valid[lane] & present_fits[0];
+    assign lane_open[lane] = allowed[0]
+                           & (!arrivals[0] | allowed[1])
+                           & (!arrivals[1] | allowed[2])
+                           & (!arrivals[2] | allowed[3])
+                           & !arrivals[3];
   end
 
   // record size corrections
@@ -395,7 +401,7 @@ module hcp_steer #(
       known_queue <= known_next;
       recent_accept <= {recent_accept[KNOWN_DELAY-2:0], accept};
       recent_drain <= {recent_drain[KNOWN_DELAY-2:0], egr_tready};
-      recent_count <= count_kept + 5'(accept[0]) + 5'(accept[1]) + 5'(accept[2]) + 5'(accept[3]);
+      recent_count <= recent_next;
       recent_drains <= drains_kept + 3'(egr_tready);
       size_history <= history_next;
       largest_history <= largest_history_next;
@@ -406,6 +412,18 @@ module hcp_steer #(
   assign count_kept = recent_count - 5'(recent_accept[KNOWN_DELAY-1][0]) - 5'(recent_accept[KNOWN_DELAY-1][1])
                     - 5'(recent_accept[KNOWN_DELAY-1][2]) - 5'(recent_accept[KNOWN_DELAY-1][3]);
   assign drains_kept = recent_drains - 3'(recent_drain[KNOWN_DELAY-1]);
+
+  // the acceptances arrive late, so they select one of five prepared counts
+  for (genvar k = 0; k < 5; k++) begin : g_recent_sum
+    assign recent_sum[k] = count_kept + 5'(k);
+  end
+
+  always_comb begin
+    recent_next = '0;
+    for (int k = 0; k < 5; k++) begin
+      recent_next = recent_next | ({5{accept_exact[k]}} & recent_sum[k]);
+    end
+  end
 
   // 2 units while no record is known since reset
   always_comb begin
@@ -421,8 +439,8 @@ module hcp_steer #(
   end
 
   // The floor is taken from registers alone: the known queue, the smallest size and the counts of the
-  // last seven cycles. Prepared a cycle ahead from the merge input register, the minimum and the
-  // product set the slowest path into the steer (-45.5 ps at the slow corner in top-r9).
+  // last seven cycles, so that the minimum over the merge input register is not in the same cycle as
+  // the product and the comparison.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smallest_size <= 3'd2;
@@ -516,9 +534,22 @@ module hcp_steer #(
 
   // descriptors whose records have not reached the packer, for its flush timer
   // A record leaves the count as it enters the merge input register, a cycle before its vector reaches
-  // the packer. Clear records are not counted.
-  assign flight_next = flight_count + 7'(accept[0]) + 7'(accept[1]) + 7'(accept[2]) + 7'(accept[3])
-                     - 7'(known[0]) - 7'(known[1]) - 7'(known[2]) - 7'(known[3]);
+  // the packer. Clear records are not counted. The count less the known records comes from registers,
+  // and the acceptances, which arrive late, select one of five prepared sums, as for the queue. The
+  // base neither falls below 0 nor comes near the top of its range (the assertions below), so a sum
+  // with an acceptance is never 0.
+  assign flight_base = flight_count - 7'(known[0]) - 7'(known[1]) - 7'(known[2]) - 7'(known[3]);
+
+  for (genvar k = 0; k < 5; k++) begin : g_flight_sum
+    assign flight_sum[k] = flight_base + 7'(k);
+  end
+
+  always_comb begin
+    flight_next = '0;
+    for (int k = 0; k < 5; k++) begin
+      flight_next = flight_next | ({7{accept_exact[k]}} & flight_sum[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -526,12 +557,13 @@ module hcp_steer #(
       records_pending <= 1'b0;
     end else begin
       flight_count <= flight_next;
-      records_pending <= flight_next != 7'd0;
+      records_pending <= accepted[0] | flight_base != 7'd0;
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !checking)
                    7'(known[0]) + 7'(known[1]) + 7'(known[2]) + 7'(known[3]) <= flight_count);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) flight_count < 7'd124);
 
   // The lanes leave reset a few cycles after the top, so the ports stay closed until every lane's ready
   // has been seen. A descriptor accepted earlier would wait for its lane on top of its ingress wait.
@@ -545,7 +577,7 @@ module hcp_steer #(
 
   // admission limit
   // Every open port is counted as accepting, so the limit comes from registers alone and the
-  // descriptor pins do not pass through it to the ready flops (-43.3 ps at the slow corner in top-r9).
+  // descriptor pins do not pass through it to the ready flops.
   // The bound falls as more descriptors are counted, so each comparison needs only its own
   // thermometer bit. The ports also close once the oldest waiting descriptor is two cycles old, so
   // that only the acceptances of the two cycles after its own can pass it. A descriptor that waits
