@@ -69,7 +69,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 TOP_LANE_LATENCY = $(TOP_LANE_DIR)/hcp_lane_slow.latency $(TOP_LANE_DIR)/hcp_lane_fast.latency
-$(eval $(call content_stamp,top-cts,$(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/gate_balance.tcl $(TOP_SCRIPTS)/gate_skew.tcl $(TOP_SCRIPTS)/cts_repair.tcl $(TOP_SCRIPTS)/top_htree.tcl $(TOP_SCRIPTS)/htree_balance.tcl $(TOP_SCRIPTS)/sram_clocks.tcl $(TOP_SCRIPTS)/scan_restitch.tcl $(TOP_SCRIPTS)/scan_common.tcl $(TOP_ROOT)/flow/top/backend.mk $(TOP_LANE_LATENCY)))
+$(eval $(call content_stamp,top-cts,$(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_leaves.tcl $(TOP_SCRIPTS)/far_leaves.tcl $(TOP_SCRIPTS)/gate_balance.tcl $(TOP_SCRIPTS)/gate_skew.tcl $(TOP_SCRIPTS)/cts_repair.tcl $(TOP_SCRIPTS)/top_htree.tcl $(TOP_SCRIPTS)/htree_balance.tcl $(TOP_SCRIPTS)/sram_clocks.tcl $(TOP_SCRIPTS)/scan_restitch.tcl $(TOP_SCRIPTS)/scan_common.tcl $(TOP_ROOT)/flow/top/backend.mk $(TOP_LANE_LATENCY)))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(STAMPS)/top-cts.sha
 	$(call top_stage,top_cts,4_cts)
 	test -f $@

@@ -37,6 +37,8 @@ hang_stray_sinks $block
 pull_tied_registers $block
 centre_clock_leaves $block
 rehang_far_registers $block
+source [file join [file dirname [info script]] far_leaves.tcl]
+split_far_registers $block
 centre_clock_leaves $block
 gates_to_loads $block
 detailed_placement
