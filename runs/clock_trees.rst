@@ -521,3 +521,67 @@ centred again. The top's tree stage, run again on ``top-r6``'s placement with it
 
 The figure that failed, the slew at TT on extracted wires, is not read until a routed run. The change is
 in no full build yet, and the lane's tree stage does not use it.
+
+Registers far from every leaf of their gate
+===========================================
+
+The full build of 121da4e, run from a clean checkout, failed the clock slew at TT on three pins:
+
+::
+
+   hcp_top:clocks:slew/func/TT: 68.568 ps (at most 60), u_merge/g_input[1].units[2]$_DFF_P_/CLK; 3 of 8937 pins over
+
+The build of f76d564 without a change to the tree (``top-r14``) showed the same three pins at the top
+of the list after global route, read with the typical libraries, the functional constraints and
+global-route parasitics:
+
+::
+
+   slew 56.5 u_merge/g_input[1].units[2]  net clknet_4_8__leaf_u_merge/g_input[1].lane_clk
+   slew 51.1 u_merge/g_input[1].units[1]  net clknet_4_3__leaf_u_merge/g_input[1].lane_clk
+   slew 50.9 u_merge/g_input[1].units[0]  net clknet_4_3__leaf_u_merge/g_input[1].lane_clk
+
+The record size registers of lane 1's merge input stand at x = 105 to 113 um, beside the steer that
+reads them, while the other 197 registers of that clock gate and every leaf buffer below it stand at
+x = 158 to 180 um. Each of the two leaf buffers (BUFx12) drives nine or ten registers within 6 um and
+one or two of these 55 to 63 um away. ``rehang_far_registers`` finds no leaf of the gate nearer to them,
+so they stay.
+
+Fix (far_leaves.tcl, ``split_far_registers``, in the top's tree stage after the moves of
+clock_leaves.tcl): registers that stay more than 20 um from their leaf buffer get a leaf buffer of
+their own, of the same master and on the same input net, placed among them. In ``top-r15`` the stage
+added 11 such buffers. A threshold of 12 um (``top-r16``) added 190 and cost setup after global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after global route
+     - ``top-r14`` (none)
+     - ``top-r15`` (20 um)
+     - ``top-r16`` (12 um)
+   * - buffers added
+     - 0
+     - 11
+     - 190
+   * - worst register clock pin at TT (global-route parasitics)
+     - 56.5 ps (``u_merge/g_input[1].units[2]``)
+     - 51.7 ps (``u_framebuf/g_entry[2].data[169]``, 13.6 um from its leaf)
+     - 42.2 ps (``u_framebuf/g_entry[2].data[170]``)
+   * - setup WNS and TNS after the repair (flow)
+     - +0.2 ps
+     - +0.2 ps
+     - -24.4 ps, -118.5 ps
+   * - hold after the repair (flow)
+     - +6.0 ps
+     - +6.1 ps
+     - +6.0 ps
+
+``top-r16`` missed in the merge's compaction paths (-17.3 ps at SS with the functional constraints,
+``u_merge/taken_valid[0]`` to ``u_merge/vector_data[624]``). The cause inside the tree was not traced.
+The build of the 20 um threshold was then run to the end as ``top-r17``, whose tree stage and global
+route gave the figures of ``top-r15`` again. Its sign-off passes the clock checks, with the worst
+register clock pin at 43.3 ps at TT against 60 (``clock_slew_ps`` 43.299 in the run's report.json):
+
+::
+
+   PASS  clocks       16 of 16 items passed

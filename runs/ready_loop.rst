@@ -143,3 +143,44 @@ word clock gate in ``hcp_packer``, and -33.9 ps on the ready loop after the repa
 against -4.8 ps in ``top-r10``. It was stopped in its detailed route, which could not finish with the
 route ECO, the threshold swaps and sign-off in the session, so the ready loop after them is not known.
 
+
+Prepared counts and kept terms (f76d564)
+========================================
+
+The full build of 121da4e, run from a clean checkout, missed setup at SS on the loop from the
+descriptor pins into ``hcp_steer``:
+
+::
+
+   hcp_top:slack:setup/func/SS: -0.042769 ns (at least 0), desc3_valid to u_steer/flight_count[5]$_SDFF_PN0_/D;
+   9 of 19173 endpoints miss, by 0.2797 ns in all
+
+``flight_count`` added the four acceptances and took away the known records in one adder behind the
+late pins, and ``records_pending`` compared that sum with 0. In f76d564 the count less the known
+records comes from registers and the acceptance count selects one of five prepared sums, as for the
+virtual queue, and ``recent_count`` takes the same form. Each lane's term is built from its count of
+arrivals and its room, with the lane-valid select moved onto the room. The counts, the prepared sums,
+the room and ``limit`` are kept as nets, and so is ``port_free`` in ``hcp_ingress``. Yosys's
+``equiv_induct`` against the steer of 32b75ad proves every register and output but
+``records_pending``, which differs only where the base is 124 or more; two new assertions rule that out
+in the bench, whose figures are unchanged.
+
+The synthesized netlists, timed as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - latest arrival at a ready flop
+     - latest at ``flight_count`` or ``recent_count``
+   * - 32b75ad with the prepared flight sums alone
+     - 930.7 ps
+     - 878.7 ps
+   * - f76d564
+     - 820.1 ps
+     - under 775.3 ps (not among the eight latest endpoints)
+
+The top builds of f76d564 without and with the far-leaf buffers of 20 um (``top-r14`` and ``top-r15``,
+runs/clock_trees.rst) met setup after the repair at global route in the flow's own timing, at +0.2 ps
+on the test enable of a clock gate and on ``u_steer/smallest_size[0]``, where ``top-r13`` read
+-33.9 ps on the ready loop.
