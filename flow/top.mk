@@ -75,7 +75,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(STAMPS)/top-cts.sha
 	test -f $@
 
 # global and detailed routing, filler cells
-$(eval $(call content_stamp,top-route,$(TOP_SCRIPTS)/top_route_layers.tcl))
+$(eval $(call content_stamp,top-route,$(TOP_SCRIPTS)/top_route_layers.tcl $(TOP_SCRIPTS)/lane_output_drivers.tcl))
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(STAMPS)/top-route.sha
 	$(TOP_FLOW) do-5_1_grt
 

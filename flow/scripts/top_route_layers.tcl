@@ -23,3 +23,5 @@ foreach net [$block getNets] {
 puts "top_route_layers: $released clock nets of the band's tree routed as signals, $unruled without a non-default rule"
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+source [file join [file dirname [info script]] lane_output_drivers.tcl]
