@@ -120,7 +120,7 @@ Second review
      - The five spare latency cycles were given both to the flush timer and to queueing, so a partly
        filled word that waits for its timer behind a queue misses 16 cycles.
      - Each record carries its acceptance stamp, and the tail is flushed when its oldest record must
-       leave to meet 16 cycles. The timer is only an upper limit.
+       leave to meet 16 cycles. The age rule bounds latency at any timer setting.
      - Bench part ``test=latency`` (six cycles of four full headers, then silence).
    * - S6
      - serious

@@ -185,7 +185,8 @@ The word being filled is the tail. A frame is closed in two cases:
 - Size. When a vector would take the frame past 1,024 units, the frame is closed before it and the whole
   vector starts the next frame.
 - Flush. The tail is sent when the oldest record in it reaches its deadline, or when the flush timer
-  reaches ``FLUSH_TIMEOUT`` and no accepted descriptor's record is still on its way to the packer.
+  reaches ``FLUSH_TIMEOUT`` and the record of every descriptor accepted two or more cycles earlier has
+  reached the packer in an earlier cycle.
 
 The deadline is an age (cycles since acceptance) of 14 minus the number of words queued ahead of the
 tail. The flush timer is 1 in the cycle after the tail receives its first unit and counts up until the
@@ -345,5 +346,5 @@ The table gives the outcome wherever two requests meet on one destination, regis
    * - ``FLUSH_TIMEOUT`` written while a tail waits
      - The timer is compared with the value in use in each cycle, so the new value applies to a tail
        that is already waiting, from the cycle in which the write takes effect. A timer that is
-       already at or above the new value flushes the tail at the end of that cycle, unless a record
-       is still on its way to the packer.
+       already at or above the new value flushes the tail at the end of that cycle, under the
+       condition of Frame closing.

@@ -252,20 +252,20 @@ Flush
 
 The packer flushes the tail at the end of cycle t when either holds:
 
-- The oldest record with a unit in the tail will have an age of at least 14 in cycle t+1, less the
-  number of words by which the word queue and the rotate register together exceed two. Flushed then, its
-  word reaches the pins by cycle 16 of that record while egress is ready. The word in the egress register
-  does not count, because it leaves in the same cycle while egress is ready.
+- The oldest record with a unit in the tail has an age of at least 14 in cycle t, less the number of
+  words by which the word queue and the rotate register together exceed two. Flushed then, its word
+  reaches the pins by cycle 16 of that record while egress is ready. The word in the egress register does
+  not count, because it leaves in the same cycle while egress is ready.
 - The flush timer has reached ``FLUSH_TIMEOUT`` cycles, and the record of every descriptor accepted
-  before cycle t has reached the packer. The timer starts at 1 in the cycle after the tail receives its
-  first unit and is cleared whenever the tail is sent.
+  before cycle t-1 reached the packer before cycle t. The timer starts at 1 in the cycle after the tail
+  receives its first unit and is cleared whenever the tail is sent.
 
 ``FLUSH_TIMEOUT`` is 1 to 5 cycles, 5 after reset. The value in use in a cycle applies in that cycle, and
 the timer has expired when it is at or above that value. The timer waits while a record is on its way,
 because under load every hold of the ports leaves cycles without a vector, and a flush there would close
 the frame with a partly filled word whose unused units reach the admission limit late (see Frame ends).
-Under a steady stream the tail therefore waits until it fills or the age rule sends it. The age rule
-bounds latency, so the timer is only an upper limit on how long a lightly loaded link holds a record.
+Under a steady stream the tail therefore waits until it fills or the age rule sends it. So the timer
+sends a tail only after acceptance has paused for seven cycles; otherwise the age rule sends it.
 
 Whether a vector that reaches the packer in the cycle in which the tail is flushed joins that word or
 starts the next frame is free.
