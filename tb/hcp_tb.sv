@@ -4240,9 +4240,9 @@ module hcp_tb;
   endfunction
 
   // FLUSH_TIMEOUT at 1 and 2 against 5, four ports offering to four lanes in every cycle, egress always
-  // ready, every record held to 16 cycles. The timer is only an upper limit on how long a lightly loaded
-  // link holds a record (Jamalpur-HCP specification, Flush), so under load a short one must neither make
-  // records late nor cost descriptors per cycle.
+  // ready, every record held to 16 cycles. Under load the timer waits for the records on their way
+  // (Jamalpur-HCP specification, Flush), so a short one must neither make records late nor cost
+  // descriptors per cycle.
   // - 128 full headers per port from an idle block, every destination used once, as in first_use, at 1
   //   and 2.
   // - On warm contexts, 6-unit records for 3,000 cycles from the first offer, at 1, 2 and 5. The rate at 1
