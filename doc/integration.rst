@@ -189,32 +189,36 @@ Lane port budgets
 -----------------
 
 Each lane's constraints give its ports a budget outside the lane, counted from the lane's mean clock
-arrival like the block's own. Flat timing of both routed levels (runs ``top-r6`` and ``lane-r6``, the
-``make signoff`` build of 016ff8a) reads how much of each budget the top uses in all four placed copies.
-The table gives the worst margin over the four lanes, at SS and at FF.
+arrival like the block's own. Flat timing of both routed levels (runs ``top-r18`` and ``lane-r11``, the
+build of f2421df) reads how much of each budget the top uses in all four placed copies. The table gives
+the worst margin over the four lanes, at SS and at FF.
 
 =============================================  ==========  =============================  ================
 lane ports                                     budget      margin at SS                   margin at FF
 =============================================  ==========  =============================  ================
-``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +22.6 ps (``u_lane3``)         +333.8 ps
-``rec_ready`` input                            550 ps      +272.5 ps                      +402.7 ps
-``scan_in`` inputs                             650 ps      +18.7 ps (``u_lane2``)         +118.8 ps
-``desc_ready``, ``rec_*`` outputs              600 ps      +229.4 ps                      +379.5 ps
-``scan_out`` outputs                           550 ps      +45.7 ps                       +66.2 ps
+``desc_*``, ``ctx_clear*``, ``rst_n`` inputs   750 ps      +13.6 ps (``u_lane3``)         +328.6 ps
+``rec_ready`` input                            550 ps      +227.0 ps                      +374.4 ps
+``scan_in`` inputs                             650 ps      +67.6 ps (``u_lane2``)         +134.4 ps
+``desc_ready``, ``rec_*`` outputs              600 ps      +232.1 ps                      +386.6 ps
+``scan_out`` outputs                           550 ps      +8.3 ps (``u_lane2``)          +47.7 ps
 =============================================  ==========  =============================  ================
 
-Every budget holds in all four copies at both corners. ``u_lane2``'s scan inputs, which missed by
-9.5 ps in ``top-r5``, hold with +18.7 ps. The scan input budget is 650 ps because lane 2's chains enter
-on the west edge, 173 um from its scan pins; at 550 ps they missed by 43.6 ps (``top-r2``). The scan
-budgets are timed at the 1 ns functional period, as the limits give every port a functional budget.
-The lane view times a scan input against the lane's inner path, which leaves about 70 ps more than the
-budget, so the top's flow puts a path delay to the budget on each lane scan input
+Every budget holds in all four copies at both corners. The scan input budget is 650 ps because lane 2's
+chains enter on the west edge, 173 um from its scan pins; at 550 ps they missed by 43.6 ps
+(``top-r2``). The scan budgets are timed at the 1 ns functional period, as the limits give every port
+a functional budget. The lane view times a scan input against the lane's inner path, which leaves about
+70 ps more than the budget, so the top's flow puts a path delay to the budget on each lane scan input
 (runs/top_lane_budget.rst). Sign-off times the view's own check, and flat timing the budget.
+
+A lane's outputs are sized for 5 fF. Where the first top cell on an output's net lies more than 25 um
+from the pin, the top's global-route step puts a buffer in the nearest row, if one lies within 25 um.
+The pins of lanes 2 and 3 face the channel between the lane rows, which holds no rows, so most of them
+keep the lane's own driver on wires of 63 to 164 um (runs/lane_outputs.rst).
 
 Hold at a lane input is checked from the lane's mean clock arrival with no outside delay, so the top
 must not change a lane input before that arrival. Flat timing from cfc0ffd checks this in all four
-copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r6`` the earliest change came
-3.7 ps after it at FF (``u_lane1``).
+copies at both corners (``budget/u_laneN/inputs_hold_0ps``); on ``top-r18`` the earliest change came
+10.1 ps after it at FF (``u_lane1``).
 
 The views are timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. A stronger
 load must be buffered outside the block.
