@@ -1,9 +1,8 @@
 # A lane's outputs are sized for the 5 fF load of the lane's constraints, about 25 um of top wire to
 # a buffer input at the platform's 0.173 fF/um. Where the first top cell on an output's net lies
 # farther away, a top buffer goes into the row nearest the pin, so that the top drives the long
-# wire. lane-r11's scan_out[0] of u_lane2 drove 72 um to the band and missed its budget by 0.2 ps
-# in top-r17. Pins with no row within 25 um (the northern lanes' pins face the blocked channel)
-# keep the lane's driver, and so do nets that are already routed.
+# wire. Pins with no row within 25 um (the northern lanes' pins face the blocked channel) keep the
+# lane's driver, and so do nets that are already routed.
 proc lane_output_pins {block} {
   set pins {}
   foreach inst [$block getInsts] {
