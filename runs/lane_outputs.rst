@@ -27,8 +27,10 @@ stage's database it added 117 buffers::
     lane_output_drivers: 117 buffers added, 346 far pins with no row within reach, 0 far pins on routed nets
 
 They went to ``u_lane0`` (25), ``u_lane1`` (6) and ``u_lane2`` (86, its scan outputs and the eastern
-record pins, into the vertical channel's rows 6 to 25 um from the pins). Legalisation moved none by
-more than 4.0 um. The 346 pins with no row within 25 um are every output of ``u_lane3`` and the
+record pins, into the vertical channel's rows). Legalisation moved none by more than 4.0 um. In the
+final layout the buffers stand 2.4 to 26.6 um from their pins, so the same step, run again inside the
+route ECO on routed nets, counted 358 far pins: the 346 below and 12 record pins of ``u_lane2`` whose
+buffer landed just past 25 um. The 346 pins with no row within 25 um are every output of ``u_lane3`` and the
 western record pins of ``u_lane2``, and they keep the lane's driver (below).
 
 ``top-r18`` ran the top again from global route on the tree stage of ``top-r17``, then sign-off, flat
